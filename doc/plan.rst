@@ -1,0 +1,409 @@
+Burford-SPX plan
+================
+
+Burford-SPX is the transmit spur extractor of the satellite-terminal transceiver SoC. It takes the
+ideal transmit reference and the feedback-receiver observation, cancels the reference from the
+observation with an adaptive filter, and looks for spurs in what is left. The residual leaves the
+block as a stream. Every other 512-sample residual frame is transformed, its bin powers are
+accumulated over a programmed number of frames, and the eight strongest bins above a threshold
+are reported as spur records.
+
+The block is one flat level, ``spx``, on sky130hd: about 38,000 standard cells and seven SRAM
+macros at 78 MHz. It is closed on the installed kit first and then takes the kit update by ECO on
+the frozen routed database. Nothing is hardened separately, so the sign-off timing of ``spx`` is
+the flat timing of the whole block. The ports, registers and the outcome of every request that can
+meet another are given in *Burford-SPX interface*.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Use
+   * - ``core_clk``
+     - 78 MHz, 12.82 ns
+     - 20 MHz, 50 ns
+     - every datapath unit, the macros, both stream interfaces
+   * - ``reg_clk``
+     - 39 MHz, 25.64 ns
+     - 20 MHz, 50 ns
+     - AXI4-Lite slave, register file, interrupt
+
+``reg_clk`` is made outside the block by dividing the source of ``core_clk`` by two, so its rising
+edges coincide with every other rising edge of ``core_clk``. The constraints declare it on its own
+port, edge-aligned with ``core_clk`` at twice the period, and the two clocks are timed together as
+synchronous. No data synchronizer sits between them, and every path between them is a timed
+single-cycle path of 12.82 ns.
+
+Every crossing is a level or a toggle, never a one-cycle pulse, because a ``reg_clk`` edge sees
+only every other core edge. A core event (an error, the end of a correlator sweep, a report) sets a
+sticky flag in the core that stays set until the register side clears it, and the register side
+reads the flag level. A register-side command (``CORR_START``, ``LOAD_DELAY``,
+``CLEAR_COUNTERS``, a cause clear) is a toggle that the core turns into one pulse by comparing it
+with a copy taken at every core edge. Multi-bit status is read from core registers, and any value
+that a read takes is whole, because every bit is on a timed path. No logic depends on which core
+edge a ``reg_clk`` edge falls on, so the block keeps no ``reg_clk`` phase flag, and a core reset
+released at either phase of ``reg_clk`` leaves the same behaviour.
+
+Each domain has its own reset, ``core_rst_n`` and ``reg_rst_n``, active low, asserted
+asynchronously and released through a two-stage reset synchronizer in its own domain. In test mode
+the synchronizer is bypassed so that the reset port drives the flops directly. A reset of one domain
+alone leaves the other running. Every flop whose output is read by the other domain takes its own
+domain's synchronized reset as a synchronous reset, so its reset value appears on a clock edge and
+the crossing stays a timed path. Each domain passes its synchronized in-reset level to the other as
+a timed signal.
+
+A reset of one domain must not create a command. The core's copy of each command toggle has no
+reset and follows the toggle at every edge, and the pulse is suppressed while either in-reset level
+is high. A toggle that a register reset returns to zero, or a copy that would otherwise restart
+from zero after a core reset, therefore never looks like a command.
+
+Two sign-off modes are used. ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis.
+``shift`` holds both at 1 and runs both clock ports at 50 ns. Capture uses the functional paths at
+the shift frequency, so there is no separate capture mode.
+
+Pairing and the delay buffer
+----------------------------
+
+Each accepted reference sample is written to the next position of a 1,024-sample circular buffer
+held in two 512x32 macros. Let W\ :sub:`n` be the number of reference samples accepted since the core
+reset at edges before the edge that accepts observation n. Position p holds the p-th accepted
+reference sample (counting from 0) modulo 1,024, and x(n - j) stands for position W\ :sub:`n` - 1 - j.
+A position p is *written* when 0 <= p < W\ :sub:`n`. A read of a position that is not written returns
+zero. The fill count is min(W, 1024).
+
+This pairs the streams by arrival. A dropped or missing sample in either stream moves no later
+pairing, and a reference sample accepted at the same edge as an observation belongs to the next
+observation. After a core reset the count restarts from zero, so the pairing restarts with the first
+samples accepted after the reset.
+
+The buffer's single read-write port serves one reference write, one filter read and one correlator
+read per slot. The reads of the slot of an observation accepted at edge t are issued at edges t + 1
+and t + 2. A reference write goes at the first edge after its acceptance that is not such a read
+edge, which is at most three edges after it, so every reference sample that belongs to an
+observation is in the macro before that observation's reads.
+
+Canceller
+---------
+
+**Slot.** Each accepted observation starts a sample slot. The residual of sample n is
+
+   e(n) = sat16( obs(n) x 16 - y(n) )
+
+where obs is the 12-bit observation, sat16 clamps to [-32768, 32767], and y(n) is the rounded filter
+output defined below. All values are complex and every operation is applied to the real and the
+imaginary part. The filter output y(n) needs only the reference and the coefficients, so it is
+computed two slots ahead, during the slot of observation n - 2. y(0) and y(1) after a core reset
+are zero.
+
+**Regressor.** A shift register of ``TAPS`` + 1 complex 16-bit entries S[0] to S[TAPS] holds the
+delayed reference. In the slot of observation n the buffer is read once, at position
+W\ :sub:`n` + 1 - D, and the value (zero if the position is not written) is shifted into S[0] at edge
+t + 3. In regular operation that value is x(n + 2 - D), so after the shift S[k] holds the tap-k
+sample x(n + 2 - D - k) of y(n + 2). The shift register is zero after a core reset.
+
+**Filter.** With the coefficients h\ :sub:`k` (16-bit Q2.14) in use from edge t + 3 and the entries
+S[k] after the shift,
+
+   Y = sum over k = 0 to TAPS - 1 of h\ :sub:`k` S[k]
+
+exactly, as a complex sum of 16 x 16-bit products, and y(n + 2) = (Y + 2\ :sup:`13`) >> 14 with an
+arithmetic shift, which rounds half up from Q3.29 to Q.15.
+
+**LMS.** The coefficient state C\ :sub:`k` is a complex pair of 32-bit Q2.30 values, and
+h\ :sub:`k` = C\ :sub:`k` >> 16 (the upper 16 bits). In the slot of observation n, at the same edge
+t + 3, the whole set loads with the update for e(n). It uses S[1] to S[TAPS] before the shift,
+which still hold the regressor x(n - D - k) of y(n):
+
+   s = sgn(Re e(n)) + j sgn(Im e(n)), where sgn(v) = +1 for v >= 0 and -1 otherwise
+
+   d\ :sub:`k` = s conj(S[k + 1]), so Re d = s\ :sub:`r` S\ :sub:`r` + s\ :sub:`i` S\ :sub:`i` and
+   Im d = s\ :sub:`i` S\ :sub:`r` - s\ :sub:`r` S\ :sub:`i`
+
+   C\ :sub:`k` = sat32( C\ :sub:`k` + ((d\ :sub:`k` x 2\ :sup:`15`) >> MU) ), with an arithmetic shift
+
+The update runs when ``CTRL.LMS_EN`` is set and the fill count at the slot is at least
+D + ``TAPS`` + 1, so the regressor holds only written samples. ``STATUS.LMS_ACTIVE`` shows whether the
+last slot adapted. The update needs only adds. The error register loads at edge t + 1 and the
+coefficients at t + 3, so the error of sample n is in use two cycles later, well within the 8 cycles
+that the specification allows, and it first acts on y(n + 2). This loop is a fixed two-sample
+recurrence: the products of y(n + 2) start at t + 3 and its sum must be ready for observation
+n + 2, which can be sampled as early as t + 8. It cannot be pipelined further.
+
+**Delay changes.** D lies in [2, 1023 - ``TAPS``]. D = 2 is the smallest delay for which
+x(n - D) is written before the slot that computes y(n) starts, and the upper bound keeps every tap
+inside the buffer and the LMS start condition within the fill count. ``CMD.LOAD_DELAY`` takes
+D from ``DELAY_VALUE``, clamped to that range, and applies it at the next slot. The correlator's
+result is applied at the second slot after the last sample of its sweep, whatever the gaps between
+slots. At the slot where a new D applies, the read uses the new D, and the coefficients load their
+start values (``COEF_START[k]`` x 2\ :sup:`16`) in place of the LMS update. D is 2 and the
+coefficients are zero after a core reset.
+
+**Latency.** The observation is registered at the west pins at edge t, the residual at t + 1, and
+it then crosses the die in three pipeline stages to the output register at the east pins, which loads
+at t + 5. The downstream device samples it at t + 6. The latency is 6 cycles for every sample.
+
+Correlator
+----------
+
+``CMD.CORR_START`` arms a sweep over the lags L from ``CORR_LAG_START`` to
+L\ :sub:`last` = min(``CORR_LAG_START`` + ``CORR_LAG_COUNT``, 1023). The sweep starts at the first
+slot whose fill count is at least L\ :sub:`last` + 1, so every position that it reads is written.
+Each slot then adds one sample to the current lag:
+
+   a(L) += csgn(obs(n)) conj(csgn(x(n - L)))
+
+where csgn(v) = sgn(Re v) + j sgn(Im v), and x(n - L) is read at position W\ :sub:`n` - 1 - L. Each
+product has parts in {-2, 0, 2}. After ``CORR_LENGTH`` + 1 samples the magnitude
+\|Re a\| + \|Im a\| is compared with the best so far, a strictly larger one replaces it (so ties keep
+the lower lag), and the sweep moves to the next lag with a cleared sum. After the last lag the block
+writes D = best lag - floor(``TAPS``/2), clamped to [2, 1023 - ``TAPS``], and sets
+``STATUS.CORR_CLAMPED`` when the clamp acted. The result is applied at the second slot after the last
+sample, ``CORR_DONE`` is raised, and ``CORR_BUSY`` clears. Software can then start another sweep.
+
+Spectrum path
+-------------
+
+**Frames.** While ``CTRL.FFT_EN`` is set, the residual samples are numbered m = 0, 1, 2 and so on
+from the first residual after the bit was set (or after a core reset with the bit set). Frame
+f = m div 512 holds 512 samples. Even frames are collected, alternately into FFT pair 0 and pair 1,
+starting with pair 0, and odd frames are not. Sample i of a frame is written at address
+bitrev9(i) of its pair. A word at address a lives in macro a[0] xor a[1] xor ... xor a[8] of the
+pair, at row a[8:1]. Clearing ``FFT_EN`` stops the path at once: the frame being collected, any
+transform or power pass in progress and the accumulation period are abandoned. A report already
+on the spur link is still sent.
+
+A pair is collected in 2,048 cycles at the full sample rate. Its transform and power pass must end
+within the next 4,096 cycles, before the other pair's transform begins, so one spectrum comes every
+4,096 cycles.
+
+**Transform.** The 512-point decimation-in-time FFT works in place on 16-bit complex words with
+block floating point. The twiddle factor W\ :sub:`k`, k = 0 to 255, is
+(floor(16384 cos(2 pi k/512) + 0.5), floor(-16384 sin(2 pi k/512) + 0.5)) in Q1.14. For stage
+s = 0 to 8, with half = 2\ :sup:`s`:
+
+1. Let M be the largest magnitude of any real or imaginary part of the stage input, where the
+   magnitude of v is v for v >= 0 and -v - 1 otherwise. Stage 0 takes M over the collected frame,
+   and later stages over the previous stage's results.
+2. Choose the shift sh = 0 if M < 2\ :sup:`13`, 1 if M < 2\ :sup:`14`, else 2, and add it to the frame
+   exponent e, which starts at 0.
+3. For every a with bit s clear, with b = a + half and k = (a mod half) x 2\ :sup:`8 - s`: read
+   A = X[a] >> sh and B = X[b] >> sh (arithmetic), form
+   T = (B W\ :sub:`k` + 2\ :sup:`13`) >> 14 for each part of the complex product, and write
+   X[a] = A + T and X[b] = A - T.
+
+After the shift every input lies in [-8192, 8191], so a butterfly can reach at most
+8192 + 11586 = 19778 and never saturates. The result X[k] is in natural bin order. Its true value is
+the DFT of the frame divided by 2\ :sup:`e`, with e between 0 and 18. The engine does one butterfly
+per cycle: both operands are read through port 1 of the two macros of the pair, and both results are
+written through port 0. The operands a and a + 2\ :sup:`s` differ in one address bit, so they are
+always in different macros. Nine stages of 256 butterflies with their pipeline flushes take about
+2,400 cycles.
+
+**Power and accumulation.** The power pass reads each bin once, in bin order, and forms
+p = Re X\ :sup:`2` + Im X\ :sup:`2`, below 2\ :sup:`30`, then p' = p >> 8 (the bits of the largest frame
+count, 256). An accumulation period holds P = ``ACC_FRAMES`` + 1 transformed frames, with one
+exponent E. The first frame of a period writes acc = p' and sets E = e. Each later frame, in the same
+read-modify-write, brings the stored word and p' to E' = max(e, E):
+
+   acc = min( (acc >> 2(E' - E)) + (p' >> 2(E' - e)), 2\ :sup:`32` - 1 )
+
+and E becomes E'. A shift of 32 or more gives zero. The accumulator is one 512x32 macro, and each bin
+takes two port-0 cycles (read, then write).
+
+**Peak search and report.** On the last frame of a period each final bin value v also goes to the
+peak search. The threshold ``MANT`` x 4\ :sup:`EXP` is absolute, in units of v at E = 0, so a spur's
+report does not depend on the loudest frame of the period. It is aligned to E before the search:
+A = ``MANT`` >> 2(E - ``EXP``) when E >= ``EXP``, otherwise
+A = min(``MANT`` << 2(``EXP`` - E), 2\ :sup:`32` - 1). A bin passes when v > A, which equals
+v x 4\ :sup:`E` > ``MANT`` x 4\ :sup:`EXP` exactly. The search keeps the eight largest passing bins in
+descending order, ties to the lower bin, and the report is queued on the spur link. The next frame
+then starts a new period.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input ports
+     - ``spx_input``
+     - West-edge capture registers for ``ref_*`` and ``obs_*``, rate check, acceptance
+   * - Delay buffer
+     - ``spx_delay_buffer``
+     - Two 512x32 macros, write pointer, fill count, write scheduling, read addressing and zero fill
+   * - Canceller filter
+     - ``spx_fir``
+     - Regressor shift register, ``TAPS`` real 16x16 multipliers time-shared over the slot, two
+       output banks by sample parity, residual subtract and saturate
+   * - LMS
+     - ``spx_lms``
+     - Coefficient state, sign-error update, start values, D changes
+   * - Correlator
+     - ``spx_correlator``
+     - Lag sweep, sign products, best-lag search and clamp
+   * - FFT
+     - ``spx_fft``
+     - Frame schedule, collection, ping-pong pairs, in-place block floating-point transform
+   * - Power and peak
+     - ``spx_power``, ``spx_peak``
+     - Bin power, exponent alignment and accumulation; threshold alignment and top-eight search
+   * - Output ports
+     - ``spx_residual_out``, ``spx_spur_out``
+     - East-edge residual pipeline and AXI4-Stream register; report buffer and spur link
+   * - Registers
+     - ``spx_regs``
+     - AXI4-Lite slave, register file, command toggles, interrupt, on ``reg_clk``
+   * - Control
+     - ``spx_control``
+     - Sample-slot sequencer, command edge detectors, sticky causes, drop counters, in-reset levels
+   * - Wrappers
+     - ``spx_sram_512x32``, ``spx_sram_256x32``, ``spx_clock_gate``, ``spx_reset_sync``
+     - Macro, clock-gate cell and reset synchronizer wrappers
+
+The top module is ``spx``, and each module has its own file under ``rtl/``. The sizing parameter is
+``TAPS`` (planned 8, allowed 6 to 12), set once at the first synthesis so that the logic cell count
+comes nearest 38,000.
+
+**Slot timing.** For an observation sampled at edge t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - t
+     - Observation captured at the west pins, accepted in the following cycle
+   * - t + 1
+     - Residual e(n) registered; filter read of the delay buffer issued
+   * - t + 2
+     - Correlator read issued; read data of the filter read registered beside the macro pins
+   * - t + 3
+     - Regressor shift and coefficient load (LMS update or start values)
+   * - t + 4 to t + 7
+     - Products of y(n + 2), one real product per tap and cycle, registered
+   * - t + 5 to t + 8
+     - Products summed into the output bank of y(n + 2)
+   * - t + 5
+     - Residual in the east output register, seen by the downstream device at t + 6
+
+Each of the ``TAPS`` multipliers computes one of its tap's four real products per cycle, so the
+filter area follows ``TAPS`` across its whole range. Because a slot can start every 4 cycles and the
+sum of y(n + 2) ends at t + 8, the two output banks alternate by sample parity: y(n + 2) is summed
+into one bank while the other still holds y(n + 1) for the next observation.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Ports used
+   * - ``u_delay_ram0``, ``u_delay_ram1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - reference delay buffer, 1,024 x 32
+     - port 0
+   * - ``u_fft_ram0_0``, ``u_fft_ram0_1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - FFT pair 0
+     - port 0 write, port 1 read
+   * - ``u_fft_ram1_0``, ``u_fft_ram1_1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - FFT pair 1
+     - port 0 write, port 1 read
+   * - ``u_power_ram``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - power accumulator, 512 x 32
+     - port 0
+
+Every macro sits behind its wrapper. Read data comes after the falling edge on a typical-only
+model, so after the uncertainty, the 10% derate and the capture flop's setup it has about 4.8 ns
+to the capture register. Each wrapper registers the read data directly, with no logic between the
+macro pin and the flop, and loads that register only at the edge after a read, because the macro's
+output is undefined in other cycles. Unused port-1 pins are tied off inside the wrapper, with
+``csb1`` high. The delay buffer stores the reference sample as Q in [31:16] and I in [15:0], and
+the FFT pairs store a complex word the same way.
+
+Timing budgets
+--------------
+
+A core cycle is 12.82 ns. Setup uncertainty is 0.38 ns, the derate is 5% early and late on cells and
+nets and 10% on the typical-only macros, and a scan flop costs about 0.18 ns at ss. That leaves about
+11 ns of logic per stage at ss, 1.60 V, 100 C, where a full adder or a 4:1 mux takes about 1.2 ns. A
+16x16 multiply therefore takes a whole stage and is registered before any add. West inputs arrive
+5.8 ns into the cycle and leave about 6 ns inside the block, so they are registered next to their pins.
+East outputs come straight from flops next to their pins and must arrive by 6.4 ns before the edge.
+The ready inputs of the two east links arrive 6.4 ns into the cycle and drive only the load enable
+of the output register. AXI4-Lite ports have 10.3 ns outside on each side of a 25.64 ns cycle, which
+leaves about 15 ns inside. Hold uses 50 ps of uncertainty at ss and ff.
+
+The kit update adds 12% capacitance per unit length on met1 to met4 after closure. The frozen
+design therefore keeps at least 0.3 ns of setup slack at ss on macro read paths and on every path
+with more than 500 um of wire, so that the ECO can recover the rest by sizing.
+
+Floorplan
+---------
+
+Utilization is the area of all placed instances, standard cells, taps and macros, over the core area,
+which is also how the sign-off placement report counts it. The seven macros take 1.616 mm²
+(3 x 683.10 x 416.54 um and 4 x 479.78 x 397.50 um). With about 0.47 mm² of standard cells and taps
+after scan, clock tree and repair, 46% gives a core of about 4.5 mm², 3,000 um east-west by 1,500 um
+north-south. The outline is fixed from the measured cell area at RTL freeze.
+
+Data flows west to east along a band through the middle of the die, between a north row and a south
+row of macros, so no stream crosses a macro. North-row macros are placed R0 and south-row macros MX,
+so that port 0 faces the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Macros
+     - Neighbouring logic
+   * - North-west and south-west corners
+     - ``u_delay_ram0`` (north), ``u_delay_ram1`` (south)
+     - input registers at the west pins, delay buffer control, filter, LMS, correlator
+   * - Centre, north row and south row
+     - pair 0 north, pair 1 south
+     - FFT engine in the band, read-data registers in the channel beside the port-1 pins
+   * - North-east
+     - ``u_power_ram``
+     - power pass and peak search
+   * - South-east quadrant, no macros
+     -
+     - registers behind the AXI4-Lite pins, spur and residual output registers at the east pins
+
+Every macro has pins on all four sides, so every macro is inset 40 um from the core edges and the
+macros are 60 um apart. The band between the rows is then about 590 um tall at the west end and
+620 um in the centre. Signals route on met1 to met4, which the macros obstruct, so all crossings run
+in the band and the channels. Pins are on met3 on the west and east edges and on met2 on the north and
+south edges, grouped by interface in the order of the port table.
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps
+across every macro joined to its met4 supply pins. The SoC feeds the block at the ends of its met5
+straps on the west and east core edges, and the IR analysis is fed there. Each macro adds 6 mW. The
+drop must stay within 3% per rail.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds
+the ``reg_clk`` flops and chains 1 to 7 hold the ``core_clk`` flops, balanced in length. No chain
+crosses a clock domain, and none ends on a synchronizer's first stage. Flops are swapped after the
+floorplan and stitched by location after global placement. In ``shift``, ``scan_en`` drives the
+clock gates' test enables, so every gated clock runs.
+
+Unit-level clock gates are ``spx_clock_gate`` instances in the RTL, one for each unit with an idle
+state (correlator, LMS update, FFT engine, power pass, peak search, coefficient and regressor
+registers by their slot enables). Register banks with a load enable are gated by synthesis with the
+same cell, sky130_fd_sc_hd__sdlclkp.
