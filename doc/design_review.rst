@@ -1,0 +1,139 @@
+Burford-SPX design review
+=========================
+
+The plan was reviewed against the requirements alone before any design work, and again later
+against the plan as written. Each row gives the failing case that the review worked through, its
+severity, the fix that the plan now carries, and the test or run that covers it. Serious rows
+break a requirement in normal use. Moderate rows break one at a corner of the operating range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a regressor only ``TAPS`` deep, the LMS update for e(n) runs after x(n-D-7) has been
+       shifted out, so every tap adapts with a regressor one lag off and the last lag never adapts.
+       The update also has two cycles, not eight, before the next slot's products.
+     - Serious
+     - Regressor ``TAPS`` + 1 deep. The filter uses entries 0 to ``TAPS`` - 1 and the LMS entries 1
+       to ``TAPS``. The coefficient set loads at one edge, two cycles after the error register.
+     - Pending
+   * - R2
+     - Block floating point that scales only near overflow lets a 45-degree butterfly reach 39,552
+       from inputs of 16,383, and stage 0 had no guard.
+     - Serious
+     - Every stage input, stage 0 included, is shifted right by 0 to 2 bits so that the previous
+       maximum is below 2\ :sup:`13`. The shifts add up to the frame exponent.
+     - Pending
+   * - R3
+     - A 32-bit accumulator aligned to one fixed exponent saturates on loud frames or drops weak
+       bins to zero.
+     - Serious
+     - One exponent E per accumulation period, renormalized in the same read-modify-write. p is
+       pre-shifted by the frame-count bits and E goes out with the report.
+     - Pending
+   * - R4
+     - A one-cycle core pulse between two ``reg_clk`` edges is never seen, and a one-``reg_clk``
+       command is seen at two core edges and acts twice.
+     - Serious
+     - Core events are sticky flags read as levels. Register-side commands are toggles that the
+       core edge-detects.
+     - Pending
+   * - R5
+     - Banking by a mod 2 puts a and a + 2\ :sup:`s` in one macro for s >= 1, so a spectrum takes about
+       5,470 cycles against 4,096.
+     - Serious
+     - Bank is the XOR of all nine address bits, row a[8:1].
+     - Pending
+   * - R6
+     - An asynchronous ``reg_rst_n`` clears register-file flops inside a core setup window, so the
+       core takes a mix of old and reset values. The reverse holds for core status.
+     - Serious
+     - Flops read by the other domain take their own domain's synchronized reset as a synchronous
+       reset. Each domain passes its in-reset level to the other as a timed signal.
+     - Pending
+   * - R7
+     - With ``core_rst_n`` held, an AXI4-Lite write of the correlator start completes with OKAY and
+       is lost.
+     - Serious
+     - Transfers to core-side addresses are held off, ready low, while the core is in reset.
+       Register-file addresses stay accessible.
+     - Pending
+   * - R8
+     - After a core reset the write pointer restarts but the macros keep old words, or unknown ones
+       after power-up. With D = 300 the filter, LMS and correlator use stale or unknown samples, and
+       the four-state reset check sees an unknown ``spur_valid``.
+     - Serious
+     - A fill count since reset. Positions not written read as zero. The LMS and the correlator start
+       only when the samples they read are written.
+     - Pending
+   * - R9
+     - The 512x32 macro's port-0 control pins are met3 pins on its left edge. Against the west core
+       edge they cannot be routed.
+     - Serious
+     - Every macro is inset 40 um from the core edges.
+     - Pending
+   * - R10
+     - ``clk1`` and ``addr1[1:0]`` sit on the macro's top edge. Against the north or south core edge
+       the port-1 tie-offs cannot be routed.
+     - Serious
+     - As R9. Port-1 inputs are tied inside the wrapper, ``csb1`` high.
+     - Pending
+   * - R11
+     - With ceil(``TAPS``/4) complex multipliers, ``TAPS`` = 6, 7 and 8 all keep eight real
+       multipliers, so the sizing parameter cannot lower the count.
+     - Serious
+     - ``TAPS`` real multipliers, each computing one of its tap's four real products per cycle.
+     - Pending
+   * - M1
+     - A best lag below floor(``TAPS``/2) + 2 gives a D below its range, which would wrap to a
+       1,023-sample-old reference.
+     - Moderate
+     - D is clamped to its legal range and ``STATUS.CORR_CLAMPED`` is set.
+     - Pending
+   * - M2
+     - The plan gave about 6 ns for macro read data. After uncertainty, the 10% derate and the scan
+       flop's setup it is about 4.8 ns.
+     - Moderate
+     - Text corrected. The read data is registered beside the pins, so the window is still met.
+     - Pending
+   * - S1
+     - Reset of one domain alone turns a command toggle and the core's stored copy unequal, so the
+       core starts a correlator sweep that software never issued.
+     - Serious
+     - The core's copy has no reset and follows the toggle at every edge. The pulse is suppressed
+       while either domain is in reset.
+     - Pending
+   * - S2
+     - A ``reg_clk`` phase flag made from the core reset is inverted after about half of all core
+       resets.
+     - Serious for a design that uses the flag
+     - The design keeps no phase flag. Every crossing is a level or a toggle, so no logic depends on
+       the phase.
+     - Pending
+   * - S3
+     - A threshold compared with the stored words changes meaning with the period exponent, so an
+       unchanged spur disappears when one loud frame raises E.
+     - Serious
+     - The threshold is an absolute power, mantissa and exponent, aligned to the final E with an
+       exact comparison.
+     - Pending
+   * - S4
+     - The correlator may start after D + ``TAPS`` + 1 samples, but reads at lags unrelated to D. At
+       large lags right after a reset it measures unwritten positions and writes a wrong D.
+     - Serious
+     - A sweep starts only when the fill count exceeds its largest lag. The D + ``TAPS`` + 1 rule
+       stays for the LMS.
+     - Pending
+   * - S5
+     - One index n for two streams with separate valids leaves the pairing undefined after a dropped
+       sample or a reset that ends between the two valids.
+     - Serious
+     - Pairing by arrival. The read position is taken from the reference count at each observation,
+       so a drop moves no later pairing.
+     - Pending
