@@ -1,0 +1,6 @@
+# Burford-SPX implementation
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk

@@ -1,0 +1,156 @@
+# Implementation flow through placement
+
+DESIGN := spx
+BUILD ?= build/$(DESIGN)
+RTL_DIR ?= rtl
+RTL ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+TAPS ?=
+DESIGN_PARAMETERS := $(if $(TAPS),TAPS=$(TAPS))
+THREADS ?= 4
+PLACE_THREADS ?= 8
+
+# Kit views
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACRO_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+LIB_SLOW := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_LIBS := $(foreach master,$(MACRO_MASTERS),$(SRAM_DIR)/lib/$(master)_TT_1p8V_25C.lib)
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(foreach master,$(MACRO_MASTERS),$(VIEWS)/$(master).lib $(VIEWS)/$(master).lef)
+
+# Synthesis settings
+SYNTH_DONT_USE := *probe* *lpflow* *__dlx* *__dlr* *__dlclkp* *__sdf* *__sedf* *__dfbb* *__dfxbp* *__dfrbp* \
+	*__dfsbp* *__edfxbp*
+SYNTH_CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_1
+CLOCK_PORTS := core_clk reg_clk
+EQUIV_HOLDS := scan_en=0
+INSERTED_OUTPUTS := scan_out
+
+# Flow sources
+FLOW_LIB_DIR := flow/lib
+FLOW_BLOCK_DIR := flow/$(DESIGN)
+FLOW_TCL := $(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))
+FUNC_SDC := constraints/func.sdc
+
+# Content stamps
+# A stamp is rewritten only when the sum of its file changes, so that stages follow content, not dates.
+HASH := $(BUILD)/hash
+hash = $(patsubst %,$(HASH)/%.sha,$(1))
+
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Settings files, rewritten only when a setting changes
+write_setting = $(shell mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
+SYNTH_SETTINGS := $(BUILD)/settings/synth.txt
+$(call write_setting,$(SYNTH_SETTINGS),"$(RTL)" "$(DESIGN_PARAMETERS)" "$(SYNTH_DONT_USE)" "$(SYNTH_CLOCK_GATE)" "$(LIB_SLOW)" "$(MACRO_LIBS)")
+
+SYNTH_ENV := SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(BUILD)/1_synth.v SYNTH_REPORTS=$(BUILD)/reports/synth \
+	SYNTH_STAGES=$(BUILD)/synth_stages SYNTH_THREADS=$(THREADS) SYNTH_LIB_SLOW="$(LIB_SLOW)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	SYNTH_CELL_LEF=$(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	SYNTH_MACRO_LEFS="$(foreach master,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(master).lef)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_PARAMETERS="$(DESIGN_PARAMETERS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
+	FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(BUILD)/1_synth.v \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+
+# Print the end of a failed log
+run_logged = $(1) || { tail -n 30 $(2); echo "flow: failed, see $(2)"; exit 1; }
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place early eqcheck check-floorplan check-floorplan-fault image taps power-sources flow-ci
+FORCE:
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+image: $(BUILD)/3_place.png
+
+# Runtime copies of the SRAM views
+$(VIEW_FILES) &: $(call hash,flow/scripts/macro_views.py)
+	python3 flow/scripts/macro_views.py $(SRAM_DIR) $(VIEWS) $(MACRO_MASTERS)
+
+# Synthesis
+$(BUILD)/1_synth.v: $(call hash,$(RTL) $(FUNC_SDC) tools/synth.tcl) $(SYNTH_SETTINGS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports/synth
+	@echo "flow: synthesis of $(DESIGN) $(DESIGN_PARAMETERS)"
+	@$(call run_logged,$(SYNTH_ENV) $(synth_command) > $(BUILD)/logs/1_synth.log 2>&1,$(BUILD)/logs/1_synth.log)
+	@grep -E "FLOW-040|PROOF-001" $(BUILD)/logs/1_synth.log || true
+
+# Floorplan, pins, taps, grid and scan flops
+$(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v $(FUNC_SDC) $(FLOW_TCL) flow/scripts/floorplan.tcl) $(VIEW_FILES)
+	@mkdir -p $(BUILD)/logs
+	@echo "flow: floorplan"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(THREADS),$(BUILD)/logs/2_floorplan.log,flow/scripts/floorplan.tcl) > /dev/null 2>&1,$(BUILD)/logs/2_floorplan.log)
+
+# Global placement, scan stitching, repair and detailed placement
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/place.tcl)
+	@echo "flow: placement on $(PLACE_THREADS) threads"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/3_place.log,flow/scripts/place.tcl) > /dev/null 2>&1,$(BUILD)/logs/3_place.log)
+	@cat $(BUILD)/reports/3_place.summary.rpt
+	@$(call pnr_congestion,$(BUILD)/logs/3_place.log)
+
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
+
+# Picture of the placement
+$(BUILD)/3_place.png: $(call hash,$(BUILD)/3_place.def flow/scripts/image.tcl)
+	@echo "flow: picture of the placement"
+	@$(call run_logged,FLOW_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(BUILD)/3_place.def FLOW_IMAGE=$@ \
+		$(call viewer_command,flow/scripts/image.tcl) > $(BUILD)/logs/image.log 2>&1,$(BUILD)/logs/image.log)
+
+# Constraints and taps of the placed design, by the sign-off tool
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+early: $(BUILD)/early/report.json
+$(BUILD)/early/report.json: $(call hash,$(BUILD)/3_place.def $(SIGNOFF_CONFIG) signoff/base.toml signoff/power.toml \
+	constraints/func.sdc constraints/shift.sdc)
+	@echo "flow: early sign-off of the placed design"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early \
+		-D build=$(BUILD) $(SIGNOFF_DEFS) | tee $(BUILD)/logs/early.log
+	@tail -n 1 $(BUILD)/logs/early.log | grep -q "SIGNOFF PARTIAL"
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/eqcheck/verdict.txt
+$(BUILD)/eqcheck/verdict.txt: $(call hash,$(BUILD)/3_place.v $(RTL))
+	@echo "flow: equivalence of the placed netlist with the RTL"
+	@$(call equiv_command,$(BUILD)/3_place.v,$(BUILD)/eqcheck,$(BUILD)/synth_stages)
+
+# Floorplan and scan targets of the placed design
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOW_BLOCK_DIR)/setup.tcl
+check-floorplan: $(BUILD)/3_place.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
+
+# The same check must fail on a layout with a south macro turned the wrong way
+check-floorplan-fault: $(BUILD)/3_place.def
+	@mkdir -p $(BUILD)/fault
+	python3 scripts/check_floorplan.py --break-orientation $(BUILD)/3_place.def $(BUILD)/fault/3_place.def
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/fault/3_place.def > $(BUILD)/fault/check.log 2>&1; then \
+		echo "check-floorplan-fault: the check passed a broken layout"; exit 1; \
+	elif grep "^FAIL macro .* orientation" $(BUILD)/fault/check.log; then \
+		echo "check-floorplan-fault: the check failed as it should"; \
+	else \
+		tail -n 5 $(BUILD)/fault/check.log; echo "check-floorplan-fault: the check failed for another reason"; exit 1; \
+	fi
+
+# IR feed points at the ends of the met5 straps, for the sign-off configuration
+power-sources: $(BUILD)/3_place.def
+	python3 scripts/power_sources.py $(BUILD)/3_place.def met5 signoff/power.toml
+
+# Cell counts at three filter lengths
+TAPS_VALUES := 6 8 12
+taps: $(foreach taps,$(TAPS_VALUES),taps-$(taps))
+	@for taps in $(TAPS_VALUES); do printf 'TAPS=%-3s ' $$taps; cat $(BUILD)/taps$$taps/cell_count.txt; done
+taps-%:
+	@$(MAKE) --no-print-directory synth BUILD=$(BUILD)/taps$* TAPS=$*
+	@python3 scripts/count_cells.py $(BUILD)/taps$*/1_synth.v > $(BUILD)/taps$*/cell_count.txt
+
+# Continuous integration: synthesis to placement and its checks
+flow-ci: place eqcheck early check-floorplan check-floorplan-fault image

@@ -1,0 +1,150 @@
+# Shared flow procedures
+
+proc log_step {text} {
+  puts "flow: $text"
+  flush stdout
+}
+
+# Runtime copy of a macro view
+proc macro_view {master kind} {
+  return [file join $::views_dir $master.$kind]
+}
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach master $::macro_masters { read_lef [macro_view $master lef] }
+}
+
+proc read_timing_views {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner lib} $::corner_libs {
+    read_liberty -corner $corner $lib
+    foreach master $::macro_masters { read_liberty -corner $corner [macro_view $master lib] }
+  }
+}
+
+# Read constraints with scan enable left free, then wire values and barred cells
+# A constraint that names nothing stops the flow.
+proc read_constraints {} {
+  set ::spx_scan_free 1
+  with_output_to_variable sdc_log [list read_sdc $::constraints]
+  puts -nonewline $sdc_log
+  if {[regexp {WARNING STA-} $sdc_log]} {
+    error "the constraints in $::constraints gave warnings"
+  }
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+  set_max_fanout $::max_fanout [current_design]
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc um {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+# Find one instance by master and name ending
+proc find_macro {master ending} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [$inst getName]
+    if {[string match "*$ending" $name] || [string match "*$ending/*" $name] || [string match "*$ending.*" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master instance named like $ending, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc save_stage {name} {
+  set base [file join $::env(FLOW_BUILD) $name]
+  log_step "write $base.odb and $base.def"
+  write_db $base.odb
+  write_def $base.def
+}
+
+proc load_stage {name} {
+  read_physical_views
+  read_timing_views
+  read_db [file join $::env(FLOW_BUILD) $name.odb]
+  read_constraints
+}
+
+# Write worst paths, slack totals and design area
+proc report_stage {name} {
+  set reports [file join $::env(FLOW_BUILD) reports]
+  file mkdir $reports
+  set prefix [file join $reports $name]
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $prefix.setup.rpt
+  report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 > $prefix.ends.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $prefix.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
+  set summary [open $prefix.summary.rpt w]
+  foreach corner [dict keys $::corner_libs] {
+    puts $summary [format "wns_%s %.3f" $corner [worst_slack -max -corner $corner]]
+    puts $summary [format "tns_%s %.3f" $corner [total_negative_slack -max -corner $corner]]
+  }
+  puts $summary [format "hold_wns %.3f" [worst_slack -min]]
+  with_output_to_variable area report_design_area
+  puts $summary [string trim $area]
+  puts $summary "instances [llength [[block] getInsts]]"
+  close $summary
+  log_step "reports in $prefix.*"
+}
+
+# Stop at an unconstrained endpoint or a loop
+proc check_constraints {} {
+  with_output_to_variable found {check_setup -unconstrained_endpoints -loops -verbose}
+  if {[string trim $found] ne ""} {
+    puts $found
+    error "the constraints leave paths untimed"
+  }
+  log_step "constraints: every endpoint is constrained"
+}
+
+# Stop at a supply pin on no net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
+  }
+  log_step "supplies: every supply pin is connected"
+}
+
+# Stop at a macro off the manufacturing grid or outside the core
+proc check_macros {} {
+  set grid [um 0.005]
+  set core [[block] getCoreArea]
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    if {$x % $grid || $y % $grid} {
+      error "[$inst getName] is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "[$inst getName] lies outside the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "[$inst getName] is not fixed"
+    }
+  }
+  log_step "macros: on the grid, inside the core and fixed"
+}

@@ -1,0 +1,44 @@
+# Placement stage
+
+set block_dir $env(FLOW_BLOCK_DIR)
+source $env(FLOW_LIB_DIR)/common.tcl
+source $env(FLOW_LIB_DIR)/scan.tcl
+source $block_dir/setup.tcl
+load_stage 2_floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place roughly for the scan order
+log_step "first global placement"
+global_placement -density $place_density
+stitch_scan_chains
+check_constraints
+
+# Place for timing
+log_step "timing-driven global placement"
+global_placement -timing_driven -density $place_density
+
+# Buffer long and heavy nets
+estimate_parasitics -placement
+repair_design
+
+# Legalise
+# Tie cells keep a site free on each side, where some neighbours break a poly rule.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place
+write_verilog [file join $env(FLOW_BUILD) 3_place.v]
+
+# Estimate routing congestion
+log_step "global route estimate"
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.10
+global_route -allow_congestion -congestion_report_file [file join $env(FLOW_BUILD) reports 3_place.congestion.rpt]

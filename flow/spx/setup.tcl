@@ -1,0 +1,83 @@
+# spx block settings
+
+# Design and views
+set design spx
+set kit_lef_dir $env(FLOW_HOME)/platforms/sky130hd/lef
+set cell_lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set views_dir $env(FLOW_VIEWS)
+set tech_lef $kit_lef_dir/sky130_fd_sc_hd.tlef
+set cell_lef $kit_lef_dir/sky130_fd_sc_hd_merged.lef
+set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set corner_libs [dict create \
+  slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set rc_script $env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set constraints $env(FLOW_SDC)
+
+# Cells kept out of the design
+set dont_use_cells {*probe* *lpflow* *__dlx* *__dlr* *__dlclkp* *__dfbb* *__dfxbp* *__dfrbp* *__dfsbp* *__edfxbp*}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set scan_buffer_cell sky130_fd_sc_hd__buf_2
+
+# Supplies
+set power_net vccd1
+set ground_net vssd1
+
+# Floorplan
+# The core is 2:1, long side east-west, and sized so that cells, taps and macros fill 46% of it. Cell area
+# is the netlist's after the scan swap, grown by the expected share for the clock tree and repair; taps
+# are counted from the rows.
+set target_utilisation 0.46
+set aspect_ratio 0.5
+set cell_growth 1.10
+set core_margin 10.0
+set site_name unithd
+set site_width 0.46
+set row_height 2.72
+set macro_inset 40.0
+set macro_gap 60.0
+set macro_halo 5.0
+set tap_distance 14.0
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their upper pins routed clean.
+set sram_edge_pitch 6.9
+set sram_edge_offset 0.8
+
+# Macro plan: instance name ending, row, column
+set macro_plan {
+  u_delay_ram0 north west
+  u_fft_ram0_0 north centre_left
+  u_fft_ram0_1 north centre_right
+  u_power_ram  north east
+  u_delay_ram1 south west
+  u_fft_ram1_0 south centre_left
+  u_fft_ram1_1 south centre_right
+}
+
+# Pins, by edge and interface in order along the edge
+set pin_plan {
+  west  met3 {ref_valid ref_i ref_q obs_valid obs_i obs_q}
+  east  met3 {res_tdata res_tvalid res_tready spur_data spur_valid spur_ready}
+  south met2 {s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid
+              s_axil_wready s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid
+              s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready irq}
+  north met2 {core_clk reg_clk core_rst_n reg_rst_n test_mode scan_en scan_in scan_out}
+}
+set pin_pitch_tracks 3
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_reg_clock reg_clk
+set scan_core_clock core_clk
+set scan_reset_ports {core_rst_n reg_rst_n}
+
+# Placement
+set place_density 0.50
+set max_fanout 24

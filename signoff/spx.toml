@@ -1,0 +1,61 @@
+# Burford-SPX sign-off configuration
+
+include = ["signoff/spx.limits.toml", "signoff/$variant.toml", "signoff/power.toml"]
+name = "spx-$variant"
+design = "$design_file"
+
+# reg_clk is core_clk divided by two outside the block, so the two keep a fixed phase.
+related_clocks = [["core_clk", "reg_clk"]]
+
+[vars]
+variant = "base"
+design_file = "design.json"
+build = "build/spx"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "The SRAM views limit address and mask slew to 0.04 ns, which no cell meets; these pins are held to the SDC's transition limit."
+
+# SRAMs, with gate areas added to their input pins for antenna repair
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and stitched after global placement; the RTL ties scan_out low."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "Asynchronous reset from the SoC, released through a two-stage synchroniser on core_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "Asynchronous reset from the SoC, released through a two-stage synchroniser on reg_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "Test mode bypasses both synchronisers, and the tester holds the resets released while it shifts."
