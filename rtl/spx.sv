@@ -1,6 +1,6 @@
 // Burford-SPX top
 module spx #(
-  parameter int TAPS = 8
+  parameter int TAPS = 11
 ) (
   input  logic        core_clk,
   input  logic        reg_clk,

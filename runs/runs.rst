@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Each row names the commit whose files made it; a run
+on a command-line setting says so. WNS, TNS and hold are at the ss corner with ideal clocks until the
+clock tree exists. Overflow is the global-route estimate after placement (gcell edges over the
+adjusted capacity, all still with free tracks). Area is cell, tap and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `Sizing`_ at TAPS = 6, 8, 11, 12
+     - 1ab5cc1
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     - 26,321 to 39,385 logic cells
+   * - `Trial placement`_, TAPS = 8
+     - 83f2a78 (RTL as committed in 3595305)
+     - detailed placement
+     - +0.767
+     - 0
+     - +0.037
+     - 15 edges
+     - not run
+     - 45.6%
+   * - `Trial placement`_, TAPS = 11
+     - 1ab5cc1, TAPS=11 on the command line
+     - detailed placement
+     - +0.630
+     - 0
+     - +0.038
+     - 57 edges
+     - not run
+     - 46%
+
+.. _Sizing: sizing.rst
+.. _Trial placement: trial_placement.rst
