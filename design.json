@@ -45,7 +45,30 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "spx_tb",
+  "files": [
+   "tb/spx_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=backpressure",
+   "+test=rates",
+   "+test=lms",
+   "+test=fft_tones",
+   "+test=accumulate",
+   "+test=irq",
+   "+test=correlator",
+   "+test=registers"
+  ]
+ },
  "spec": "doc/plan.rst",
  "model": "model/spx_model.py",
  "macros": [

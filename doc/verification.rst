@@ -1,0 +1,150 @@
+Burford-SPX verification
+========================
+
+The block is verified against the bit-exact reference model ``model/spx_model.py`` with one
+self-checking top-level testbench, ``tb/spx_tb.sv``. The model and the testbench were written from
+the specification (*Burford-SPX plan* and *Burford-SPX interface*), not from the RTL. The model is
+checked in turn by its own unit tests against independent references (NumPy's FFT, direct sums,
+brute-force searches).
+
+How the testbench works
+-----------------------
+
+``model/gen_cases.py`` builds every run as a scenario. It steps the model one core edge at a time
+with exactly the stimulus that the testbench will drive, and writes the stimulus, the scripted
+actions (register transfers, resets, back-pressure changes) and the expected residuals, spur
+records and register values into ``tests/cases/``. The testbench drives the stimulus, carries out
+the actions, and compares everything that leaves the block.
+
+Residual and report drops depend on the output ports' timing, which the model does not hold. The
+testbench checks instead that what is sent is an in-order subsequence of the model's sequence and
+that ``RES_DROP_COUNT`` and ``REPORT_DROP_COUNT`` make up the difference exactly. Register transfers
+run beside the streams, so a scenario leaves the streams idle around every transfer whose exact slot
+the model cannot know. The testbench also checks the interface's rules on every cycle: the
+residual latency of 6 cycles with ``res_tready`` high, no ready output while the logic behind it is
+in reset, and valid outputs held until accepted.
+
+``reg_clk`` is made in the testbench from the same source as ``core_clk``, rising on every even
+core edge. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained full-rate traffic on both streams with the LMS adapting and the spectrum path
+       reporting every spectrum. Prints the throughput and latency figures and gives the activity for
+       power
+   * - ``core_reset``
+     - Core reset in mid-traffic at both ``reg_clk`` phases, D = 300 over stale buffer words, a
+       core-side access stalled through the reset while register-file accesses complete, an access in
+       the first cycle after release, no command created by the reset, a correlator sweep at large lags
+       that waits for the fill count
+   * - ``reg_reset``
+     - Register reset alone in mid-traffic at both phases, the core's outputs exact, ``RUN`` cleared,
+       no command created, an access in the first cycle after release
+   * - ``backpressure``
+     - Random and long stalls on both links, subsequence and drop-count checks, a held report sent
+       after ``FFT_EN`` is cleared
+   * - ``rates``
+     - Rate errors at both parities, irregular gaps, pairing after a dropped observation and after a
+       dropped reference, a core reset that ends between ``ref_valid`` and ``obs_valid``, the newest
+       reference at every offset from the slot
+   * - ``lms``
+     - Bit-exact residuals and coefficients during adaptation at step sizes from 2\ :sup:`0` to
+       2\ :sup:`-31`, saturation of the state and residual, restarts at a new delay, single
+       one-LSB steps after a restart and after a reset, a walk of the state into the top of its
+       range and back, and adaptation off. Runs in test mode, with the reset synchronizers bypassed
+   * - ``fft_tones``
+     - Full-scale tones at 45-degree bins, a full-scale two-tone frame, spurs around an absolute
+       threshold under frames that set E to 4, 6 and 10, a transform abandoned by clearing ``FFT_EN``
+   * - ``accumulate``
+     - Rising exponents in one period, a quiet frame after a loud one, E read in mid-period, an
+       abandoned period, an empty report
+   * - ``irq``
+     - Every interrupt cause raised at both core-edge phases relative to ``reg_clk``, enables, a
+       correlator start and cause clears issued repeatedly acting once each
+   * - ``correlator``
+     - True delay at the bottom of the range (clamped), at lag 100 with a software ``LOAD_DELAY`` at
+       the slot that applies the sweep's result, and at the top of the range
+   * - ``registers``
+     - Reset values, read-only and unlisted bits, byte strobes, ignored address bits, unmapped
+       addresses, a write and read of one register in the same cycle, ``LOAD_DELAY`` clamping and
+       counter saturation
+
+The sign-off tool runs all eleven on the RTL (its ``bench`` check), measures line and branch
+coverage over them (``coverage``), and draws mutants (``mutants``). ``scripts/bench_taps.sh`` builds
+copies of the RTL at ``TAPS`` = 6 and 12, the ends of the allowed range, and runs ``lms`` and
+``workload`` on each against cases generated for that size. It was seen to fail when the cases were
+generated for another size than the RTL's.
+
+Results
+-------
+
+Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Runs passing on the RTL
+     - 11 of 11
+   * - Cycles per sample, workload
+     - 4.0
+   * - Cycles per spectrum, workload
+     - 4,096
+   * - Residual latency, min and max
+     - 6 and 6 cycles
+   * - Line and branch coverage
+     - 98.8% and 98.6%
+   * - Mutants caught
+     - 27 of 30 over all modules, 19 of 20 in control logic
+   * - ``TAPS`` = 6 and 12, ``lms`` and ``workload``
+     - pass
+
+Mutants that survive
+--------------------
+
+Each survivor of the sign-off tool's draw was worked through. The ones below could not be
+exposed by any stimulus, for the reason given. They are listed because the tool could not prove
+them equal within its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Why no test exposes it
+   * - ``spx_power``: bit 17 of the hold input of ``power_new`` inverted
+     - ``power_new`` is read only at the edge after it loads, so a changed hold value is never read.
+   * - ``spx_peak``: bit 3 of ``report_exp`` inverted at its output
+     - The register then toggles on every edge of the peak search's gated clock, and the search
+       always runs the same even number of edges, so the value read is always the loaded one.
+   * - ``spx_delay_buffer``: ``ref_accept | write_pending`` inverted in the next value of
+       ``write_pending``, or ``write_pending`` inverted inside it (drawn in both sets)
+     - The mutant drops a held write for one cycle and issues spurious rewrites of the last reference
+       word at its own address with its own data. Every word still reaches the buffer before the read
+       that needs it, and positions written before the first reference after a reset read as zero.
+
+The ``lms`` run holds targeted cases for two earlier survivors: a start value offset by one LSB of
+the coefficient state (seen only when the first step after a restart or reset is exactly one LSB),
+and a saturation bound that acted 8,192 LSBs early (seen only when the state turns back inside that
+window).
+
+What is not tested
+------------------
+
+- Events that meet in exactly the same core cycle (a cause clear against a new event of that cause,
+  ``CLEAR_COUNTERS`` against a drop). The interface gives their outcome, but the testbench cannot aim
+  a register command at one core cycle.
+- ``SEQ`` wrapping at 256 reports.
+- Scan shift (``scan_en`` high). Test mode with the reset synchronizers bypassed is covered by the
+  ``lms`` run.
+- The delay buffer's unknown words after power-up are not modelled; the gate-level runs of the
+  sign-off tool start from random and all-one states.
