@@ -22,48 +22,48 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
      - Serious
      - Regressor ``TAPS`` + 1 deep. The filter uses entries 0 to ``TAPS`` - 1 and the LMS entries 1
        to ``TAPS``. The coefficient set loads at one edge, two cycles after the error register.
-     - Pending
+     - ``lms`` run, bit-exact residuals and coefficients during adaptation at TAPS = 11, and at 6 and 12 by ``scripts/bench_taps.sh``; assertion in ``spx_lms`` that the coefficients load two cycles after the error register
    * - R2
      - Block floating point that scales only near overflow lets a 45-degree butterfly reach 39,552
        from inputs of 16,383, and stage 0 had no guard.
      - Serious
      - Every stage input, stage 0 included, is shifted right by 0 to 2 bits so that the previous
        maximum is below 2\ :sup:`13`. The shifts add up to the frame exponent.
-     - Pending
+     - ``fft_tones`` run, full-scale tones at 45-degree bins and a two-tone frame, bit-exact; the model asserts that no butterfly leaves 16 bits
    * - R3
      - A 32-bit accumulator aligned to one fixed exponent saturates on loud frames or drops weak
        bins to zero.
      - Serious
      - One exponent E per accumulation period, renormalized in the same read-modify-write. p is
        pre-shifted by the frame-count bits and E goes out with the report.
-     - Pending
+     - ``accumulate`` run, rising and falling exponents and a quiet frame after a loud one, powers and E against the model
    * - R4
      - A one-cycle core pulse between two ``reg_clk`` edges is never seen, and a one-``reg_clk``
        command is seen at two core edges and acts twice.
      - Serious
      - Core events are sticky flags read as levels. Register-side commands are toggles that the
        core edge-detects.
-     - Pending
+     - ``irq`` run, every cause at both core-edge phases, starts and clears acting once each
    * - R5
      - Banking by a mod 2 puts a and a + 2\ :sup:`s` in one macro for s >= 1, so a spectrum takes about
        5,470 cycles against 4,096.
      - Serious
      - Bank is the XOR of all nine address bits, row a[8:1].
-     - Pending
+     - ``workload`` run, 4,096 cycles per spectrum; assertion in ``spx_fft`` that the two port-1 reads of a cycle never address one macro
    * - R6
      - An asynchronous ``reg_rst_n`` clears register-file flops inside a core setup window, so the
        core takes a mix of old and reset values. The reverse holds for core status.
      - Serious
      - Flops read by the other domain take their own domain's synchronized reset as a synchronous
        reset. Each domain passes its in-reset level to the other as a timed signal.
-     - Pending
+     - ``core_reset`` and ``reg_reset`` runs, each reset alone in mid-traffic at both phases, the other domain's outputs exact
    * - R7
      - With ``core_rst_n`` held, an AXI4-Lite write of the correlator start completes with OKAY and
        is lost.
      - Serious
      - Transfers to core-side addresses are held off, ready low, while the core is in reset.
        Register-file addresses stay accessible.
-     - Pending
+     - ``core_reset`` run, core-side access stalled through the reset and completed after it, register-file access during it
    * - R8
      - After a core reset the write pointer restarts but the macros keep old words, or unknown ones
        after power-up. With D = 300 the filter, LMS and correlator use stale or unknown samples, and
@@ -71,69 +71,69 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
      - Serious
      - A fill count since reset. Positions not written read as zero. The LMS and the correlator start
        only when the samples they read are written.
-     - Pending
+     - ``core_reset`` run, D = 300 over stale words, residuals exact from the first sample after release; the four-state reset simulation is not built yet
    * - R9
      - The 512x32 macro's port-0 control pins are met3 pins on its left edge. Against the west core
        edge they cannot be routed.
      - Serious
      - Every macro is inset 40 um from the core edges.
-     - Pending
+     - Floorplan check in CI (macro insets of 40 um); routing not run yet
    * - R10
      - ``clk1`` and ``addr1[1:0]`` sit on the macro's top edge. Against the north or south core edge
        the port-1 tie-offs cannot be routed.
      - Serious
      - As R9. Port-1 inputs are tied inside the wrapper, ``csb1`` high.
-     - Pending
+     - As R9
    * - R11
      - With ceil(``TAPS``/4) complex multipliers, ``TAPS`` = 6, 7 and 8 all keep eight real
        multipliers, so the sizing parameter cannot lower the count.
      - Serious
      - ``TAPS`` real multipliers, each computing one of its tap's four real products per cycle.
-     - Pending
+     - Sizing run at TAPS = 6, 8, 11 and 12, about 2,200 cells for each tap (``runs/`` sizing record)
    * - M1
      - A best lag below floor(``TAPS``/2) + 2 gives a D below its range, which would wrap to a
        1,023-sample-old reference.
      - Moderate
      - D is clamped to its legal range and ``STATUS.CORR_CLAMPED`` is set.
-     - Pending
+     - ``correlator`` run, true delay at the bottom of the range, clamped with the flag set
    * - M2
      - The plan gave about 6 ns for macro read data. After uncertainty, the 10% derate and the scan
        flop's setup it is about 4.8 ns.
      - Moderate
      - Text corrected. The read data is registered beside the pins, so the window is still met.
-     - Pending
+     - Sign-off timing of the macro read paths; not run yet
    * - S1
      - Reset of one domain alone turns a command toggle and the core's stored copy unequal, so the
        core starts a correlator sweep that software never issued.
      - Serious
      - The core's copy has no reset and follows the toggle at every edge. The pulse is suppressed
        while either domain is in reset.
-     - Pending
+     - ``core_reset`` and ``reg_reset`` runs, odd numbers of commands before each reset, no second sweep or load after it
    * - S2
      - A ``reg_clk`` phase flag made from the core reset is inverted after about half of all core
        resets.
      - Serious for a design that uses the flag
      - The design keeps no phase flag. Every crossing is a level or a toggle, so no logic depends on
        the phase.
-     - Pending
+     - ``core_reset`` run, releases at both ``reg_clk`` phases; ``irq`` run, causes at both phases
    * - S3
      - A threshold compared with the stored words changes meaning with the period exponent, so an
        unchanged spur disappears when one loud frame raises E.
      - Serious
      - The threshold is an absolute power, mantissa and exponent, aligned to the final E with an
        exact comparison.
-     - Pending
+     - ``fft_tones`` run, the same spur reported under frames that set E to 4, 6 and 10; model unit test
    * - S4
      - The correlator may start after D + ``TAPS`` + 1 samples, but reads at lags unrelated to D. At
        large lags right after a reset it measures unwritten positions and writes a wrong D.
      - Serious
      - A sweep starts only when the fill count exceeds its largest lag. The D + ``TAPS`` + 1 rule
        stays for the LMS.
-     - Pending
+     - ``core_reset`` run, a sweep at large lags right after the reset waits for the fill count
    * - S5
      - One index n for two streams with separate valids leaves the pairing undefined after a dropped
        sample or a reset that ends between the two valids.
      - Serious
      - Pairing by arrival. The read position is taken from the reference count at each observation,
        so a drop moves no later pairing.
-     - Pending
+     - ``rates`` run, pairing after a dropped observation, a dropped reference and a reset ending between the two valids
