@@ -428,6 +428,24 @@ Outcomes where requests meet
      - Each value is used from the next slot, frame or sweep that reads it. Change them while
        ``RUN`` is clear where the exact slot matters.
 
+When settings are read
+----------------------
+
+- ``CORR_LAG_START``, ``CORR_LAG_COUNT`` and ``CORR_LENGTH`` are taken when ``CORR_START`` is
+  accepted, so a sweep runs on the values of that moment.
+- ``DELAY_VALUE`` is taken when ``LOAD_DELAY`` is issued. ``COEF_START`` is read at the slot where
+  the new delay applies.
+- ``LMS_MU`` and ``CTRL.LMS_EN`` are read at every slot.
+- ``ACC_FRAMES`` and ``THRESHOLD`` are read by the spectrum path while it processes a frame, up to
+  about 3,500 cycles after the frame's last sample. Change them only while ``FFT_EN`` is clear.
+- ``CORR_LAG``, ``CORR_PEAK`` and ``CORR_CLAMPED`` change when the sweep's result is computed, and
+  ``CORR_DONE`` is raised when it is applied, at the second slot after the sweep's last sample.
+- ``ACC_STATUS`` gives the exponent of the period in progress once its first frame is accumulated. It
+  is zero after a core reset and after ``FFT_EN`` is cleared, and is defined only while a period is in
+  progress.
+- Clearing ``FFT_EN`` abandons a transform whose report has not been handed to the spur link, and
+  that report uses up no ``SEQ`` number. Setting it again starts frame numbering from zero.
+
 Resets
 ------
 
