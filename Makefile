@@ -3,5 +3,6 @@
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 include verify.mk

@@ -21,3 +21,21 @@ cases:
 # Testbench on the RTL, and mutants, by the sign-off tool
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(FUNCTION_OUT)
+
+.PHONY: scan-sim scan-sim-bad four-state four-state-bad
+
+# Scan shift through every chain of the stitched netlist (SCAN_NETLIST, default the final one)
+scan-sim:
+	bash scripts/scan_shift.sh
+
+# The same on a netlist with two chain flops swapped, which must fail
+scan-sim-bad:
+	bash scripts/scan_shift.sh --fault swap
+
+# Four-state reset simulation of the RTL
+four-state:
+	bash scripts/four_state.sh
+
+# The same with the delay buffer's zero fill taken out, which must fail
+four-state-bad:
+	bash scripts/four_state.sh --fault zero-fill

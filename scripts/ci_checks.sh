@@ -26,6 +26,9 @@ check "test cases against their generator" python3 model/gen_cases.py --check
 check "sign-off: lock, design, bench, coverage and mutants" make signoff-function
 check "testbench at TAPS 6 and 12" bash scripts/bench_taps.sh
 check "flow to placement with its checks" make flow-ci
+check "four-state reset simulation" make four-state
+check "four-state check on a faulty copy" make four-state-bad
+check "scan shift through the placed chains" make scan-sim SCAN_NETLIST=build/spx/3_place.v
 
 for name in "${failures[@]}"; do
   echo "ci: failed: $name"
