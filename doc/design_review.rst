@@ -71,7 +71,7 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
      - Serious
      - A fill count since reset. Positions not written read as zero. The LMS and the correlator start
        only when the samples they read are written.
-     - ``core_reset`` run, D = 300 over stale words, residuals exact from the first sample after release; the four-state reset simulation is not built yet
+     - ``core_reset`` run, D = 300 over stale words, residuals exact from the first sample after release; four-state reset simulation (``make four-state``), no control output unknown after reset with D = 300 over unwritten positions
    * - R9
      - The 512x32 macro's port-0 control pins are met3 pins on its left edge. Against the west core
        edge they cannot be routed.
