@@ -39,3 +39,6 @@ four-state:
 # The same with the delay buffer's zero fill taken out, which must fail
 four-state-bad:
 	bash scripts/four_state.sh --fault zero-fill
+
+# Sign-off also runs the project's own checks: scan shift on the final netlist and the four-state run
+signoff: scan-sim four-state

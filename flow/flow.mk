@@ -22,8 +22,10 @@ VIEWS := $(BUILD)/views
 VIEW_FILES := $(foreach master,$(MACRO_MASTERS),$(VIEWS)/$(master).lib $(VIEWS)/$(master).lef)
 
 # Synthesis settings
+# and2_0 is left out because its nitride poly cut has a notch at the left edge that breaks npc.2 beside
+# o21ai and decap cells.
 SYNTH_DONT_USE := *probe* *lpflow* *__dlx* *__dlr* *__dlclkp* *__sdf* *__sedf* *__dfbb* *__dfxbp* *__dfrbp* \
-	*__dfsbp* *__edfxbp*
+	*__dfsbp* *__edfxbp* *__and2_0
 SYNTH_CLOCK_GATE := sky130_fd_sc_hd__sdlclkp_1
 CLOCK_PORTS := core_clk reg_clk
 EQUIV_HOLDS := scan_en=0
@@ -34,6 +36,7 @@ FLOW_LIB_DIR := flow/lib
 FLOW_BLOCK_DIR := flow/$(DESIGN)
 FLOW_TCL := $(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))
 FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that stages follow content, not dates.
@@ -67,7 +70,7 @@ FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FL
 run_logged = $(1) || { tail -n 30 $(2); echo "flow: failed, see $(2)"; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place early eqcheck check-floorplan check-floorplan-fault image taps power-sources flow-ci
+.PHONY: FORCE synth floorplan place clock route final timing gds signoff early equiv check-floorplan check-floorplan-fault image taps power-sources flow-ci
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -101,6 +104,75 @@ $(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TC
 
 $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 
+# Clock trees, balancing and timing repair
+clock: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/3_place.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/clock.tcl)
+	@echo "flow: clock trees on $(PLACE_THREADS) threads"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/4_cts.log,flow/scripts/clock.tcl) > /dev/null 2>&1,$(BUILD)/logs/4_cts.log)
+	@grep "^flow: clock:" $(BUILD)/logs/4_cts.log
+	@cat $(BUILD)/reports/4_cts.summary.rpt
+
+# Global route, repair, antennas and detailed route
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(call hash,$(BUILD)/4_cts.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/route.tcl)
+	@echo "flow: routing on $(PLACE_THREADS) threads"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/5_route.log,flow/scripts/route.tcl) > /dev/null 2>&1,$(BUILD)/logs/5_route.log)
+	@cat $(BUILD)/reports/5_1_grt.summary.rpt
+	@$(call pnr_congestion,$(BUILD)/logs/5_route.log)
+
+# Fillers, final database and netlist, and a picture of the routed design
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
+$(BUILD)/6_final.odb: $(call hash,$(BUILD)/5_route.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/final.tcl)
+	@echo "flow: final database on $(PLACE_THREADS) threads"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/6_final.log,flow/scripts/final.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.log)
+	@grep -E "^flow: (Design area|.*violations)|ANT-000|DRT-0199" $(BUILD)/logs/6_final.log || true
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# Routed timing by mode and corner, each in a session of its own
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/6_final.$(mode).$(corner).summary.rpt))
+timing: $(TIMING_REPORTS)
+$(BUILD)/reports/6_final.%.summary.rpt: $(call hash,$(BUILD)/6_final.odb constraints/func.sdc constraints/shift.sdc \
+	$(FLOW_TCL) flow/scripts/timing.tcl)
+	@mkdir -p $(BUILD)/reports
+	@$(call run_logged,$(FLOW_ENV) FLOW_STAGE=6_final FLOW_MODE=$(word 1,$(subst ., ,$*)) \
+		FLOW_CORNER=$(word 2,$(subst ., ,$*)) FLOW_MODE_SDC=constraints/$(word 1,$(subst ., ,$*)).sdc \
+		$(call pnr_command,$(THREADS),$(BUILD)/logs/6_final.$*.log,flow/scripts/timing.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.$*.log)
+	@grep "^flow: timing" $(BUILD)/logs/6_final.$*.log
+
+# GDS merged from the final DEF and the cells' own layouts
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_LEFS := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef $(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	$(foreach master,$(MACRO_MASTERS),$(VIEWS)/$(master).lef)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach master,$(MACRO_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(call hash,$(BUILD)/6_final.def flow/scripts/gds.py) $(VIEW_FILES)
+	@echo "flow: GDS merge"
+	@$(call run_logged,$(KLAYOUT_PYTHON) flow/scripts/gds.py --tech $(GDS_TECH) --top $(DESIGN) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) $(BUILD)/6_final.def $@ \
+		> $(BUILD)/logs/6_gds.log 2>&1,$(BUILD)/logs/6_gds.log)
+	@grep "^gds:" $(BUILD)/logs/6_gds.log
+
+# Picture of the routed design
+$(BUILD)/6_final.png: $(call hash,$(BUILD)/6_final.def flow/scripts/image.tcl)
+	@echo "flow: picture of the routed design"
+	@$(call run_logged,FLOW_VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(BUILD)/6_final.def FLOW_IMAGE=$@ FLOW_IMAGE_ROUTES=1 \
+		$(call viewer_command,flow/scripts/image.tcl) > $(BUILD)/logs/image_final.log 2>&1,$(BUILD)/logs/image_final.log)
+
+# Whole sign-off of the routed design
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml signoff/pending tb/pending) design.json \
+	constraints/func.sdc constraints/shift.sdc $(RTL) $(shell find tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
+signoff: $(BUILD)/signoff.verdict
+$(BUILD)/signoff.verdict: $(call hash,$(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(SIGNOFF_INPUTS))
+	@echo "flow: sign-off of the routed design in $(SIGNOFF_OUT)"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_DEFS) \
+		| tee $(BUILD)/logs/signoff.log
+	@tail -n 1 $(BUILD)/logs/signoff.log | grep -E "^SIGNOFF (PASS|OPEN)" > $@
+
 # Picture of the placement
 $(BUILD)/3_place.png: $(call hash,$(BUILD)/3_place.def flow/scripts/image.tcl)
 	@echo "flow: picture of the placement"
@@ -108,7 +180,6 @@ $(BUILD)/3_place.png: $(call hash,$(BUILD)/3_place.def flow/scripts/image.tcl)
 		$(call viewer_command,flow/scripts/image.tcl) > $(BUILD)/logs/image.log 2>&1,$(BUILD)/logs/image.log)
 
 # Constraints and taps of the placed design, by the sign-off tool
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(BUILD)/early/report.json
 $(BUILD)/early/report.json: $(call hash,$(BUILD)/3_place.def $(SIGNOFF_CONFIG) signoff/base.toml signoff/power.toml \
 	constraints/func.sdc constraints/shift.sdc)
@@ -118,10 +189,10 @@ $(BUILD)/early/report.json: $(call hash,$(BUILD)/3_place.def $(SIGNOFF_CONFIG) s
 	@tail -n 1 $(BUILD)/logs/early.log | grep -q "SIGNOFF PARTIAL"
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/eqcheck/verdict.txt
-$(BUILD)/eqcheck/verdict.txt: $(call hash,$(BUILD)/3_place.v $(RTL))
+equiv: $(BUILD)/equiv/verdict.txt
+$(BUILD)/equiv/verdict.txt: $(call hash,$(BUILD)/3_place.v $(RTL))
 	@echo "flow: equivalence of the placed netlist with the RTL"
-	@$(call equiv_command,$(BUILD)/3_place.v,$(BUILD)/eqcheck,$(BUILD)/synth_stages)
+	@$(call equiv_command,$(BUILD)/3_place.v,$(BUILD)/equiv,$(BUILD)/synth_stages)
 
 # Floorplan and scan targets of the placed design
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOW_BLOCK_DIR)/setup.tcl
@@ -141,8 +212,8 @@ check-floorplan-fault: $(BUILD)/3_place.def
 	fi
 
 # IR feed points at the ends of the met5 straps, for the sign-off configuration
-power-sources: $(BUILD)/3_place.def
-	python3 scripts/power_sources.py $(BUILD)/3_place.def met5 signoff/power.toml
+power-sources: $(BUILD)/6_final.def
+	python3 scripts/power_sources.py $(BUILD)/6_final.def met5 signoff/power.toml
 
 # Cell counts at three filter lengths
 TAPS_VALUES := 6 8 12
@@ -153,4 +224,4 @@ taps-%:
 	@python3 scripts/count_cells.py $(BUILD)/taps$*/1_synth.v > $(BUILD)/taps$*/cell_count.txt
 
 # Continuous integration: synthesis to placement and its checks
-flow-ci: place eqcheck early check-floorplan check-floorplan-fault image
+flow-ci: place equiv early check-floorplan check-floorplan-fault image

@@ -54,8 +54,13 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "Asynchronous reset from the SoC, released through a two-stage synchroniser on reg_clk."
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "Test mode bypasses both synchronisers, and the tester holds the resets released while it shifts."
+# Register interface ties
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "Every access is answered OKAY, so both response fields are tied low."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "Registers are whole words and address bits 1 and 0 are ignored."

@@ -103,13 +103,32 @@ proc report_stage {name} {
 }
 
 # Stop at an unconstrained endpoint or a loop
+# Input ports that drive nothing (the low AXI address bits) are left out, as sign-off leaves them out.
+proc idle_port {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} { return 0 }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 proc check_constraints {} {
   with_output_to_variable found {check_setup -unconstrained_endpoints -loops -verbose}
-  if {[string trim $found] ne ""} {
-    puts $found
+  set faults {}
+  set idle {}
+  foreach line [split $found "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $name]} continue
+    if {[idle_port $name]} {
+      lappend idle $name
+    } else {
+      lappend faults $line
+    }
+  }
+  if {[llength $faults]} {
+    puts [join $faults "\n"]
     error "the constraints leave paths untimed"
   }
-  log_step "constraints: every endpoint is constrained"
+  log_step "constraints: every endpoint is constrained, [llength $idle] idle input ports aside"
 }
 
 # Stop at a supply pin on no net
@@ -147,4 +166,11 @@ proc check_macros {} {
     }
   }
   log_step "macros: on the grid, inside the core and fixed"
+}
+
+# Cut global routing capacity by layer
+proc set_route_adjustments {adjustments} {
+  dict for {layer share} $adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
 }

@@ -17,8 +17,10 @@ check_constraints
 log_step "timing-driven global placement"
 global_placement -timing_driven -density $place_density
 
-# Buffer long and heavy nets
+# Buffer the ports, then long and heavy nets
+# Every switching port gets a buffer of its own, so that the outside load and driver meet a known cell.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 # Legalise
@@ -38,7 +40,5 @@ write_verilog [file join $env(FLOW_BUILD) 3_place.v]
 
 # Estimate routing congestion
 log_step "global route estimate"
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.10
+set_route_adjustments $route_adjustments
 global_route -allow_congestion -congestion_report_file [file join $env(FLOW_BUILD) reports 3_place.congestion.rpt]

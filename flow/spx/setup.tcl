@@ -15,7 +15,9 @@ set rc_script $env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set constraints $env(FLOW_SDC)
 
 # Cells kept out of the design
-set dont_use_cells {*probe* *lpflow* *__dlx* *__dlr* *__dlclkp* *__dfbb* *__dfxbp* *__dfrbp* *__dfsbp* *__edfxbp*}
+# and2_0 has a notch in its nitride poly cut at the left edge, which breaks npc.2 beside o21ai and decap cells.
+set dont_use_cells {*probe* *lpflow* *__dlx* *__dlr* *__dlclkp* *__dfbb* *__dfxbp* *__dfrbp* *__dfsbp* *__edfxbp*
+  *__and2_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set scan_buffer_cell sky130_fd_sc_hd__buf_2
@@ -81,3 +83,30 @@ set scan_reset_ports {core_rst_n reg_rst_n}
 # Placement
 set place_density 0.50
 set max_fanout 24
+
+# Clock tree
+set clock_buffer_cell sky130_fd_sc_hd__clkbuf_4
+set clock_balance_corner slow
+set sram_clock_pins {clk0 clk1}
+
+# Timing repair
+# Repair keeps 0.3 ns of setup in hand, the reserve that the kit update's wire capacitance will take, and
+# pads hold to 0.1 ns at the fast corner because the sign-off extraction differs from the flow's estimates.
+set setup_margin 0.30
+set hold_margin 0.10
+
+# Global routing
+# Capacity cuts per layer, set only for routing so that the placer does not inflate cells by them.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_setup_floor -0.10
+
+# Filler cells, decaps first
+set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction rules by corner, as sign-off takes them
+set extraction_rules [dict create \
+  slow $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]

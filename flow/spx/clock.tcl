@@ -1,0 +1,63 @@
+# spx clock trees
+
+# Build the trees
+# The tree builder takes the SRAM clock pins as sinks of the core tree, so they hang on leaf nets beside
+# the read-data registers rather than on an early branch of their own.
+clock_tree_synthesis
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Delay the register tree to the core tree
+# Both clocks come edge-aligned from one source outside the block, and the register tree is shallower.
+# Clock buffers go in at the reg_clk port until the mean arrivals at the slow corner meet within half a
+# buffer, so that paths between the domains see no skew for hold.
+proc clock_gap {} {
+  expr {[mean_clock_arrival $::scan_core_clock $::clock_balance_corner] -
+        [mean_clock_arrival $::scan_reg_clock $::clock_balance_corner]}
+}
+set gap [clock_gap]
+set step 0.0
+set delay_cells {}
+while {$gap > $step / 2.0} {
+  set cell [insert_buffer -buffer_cell $clock_buffer_cell -net $scan_reg_clock \
+    -buffer_name ${scan_reg_clock}_delay -net_name ${scan_reg_clock}_delayed]
+  lappend delay_cells $cell
+  estimate_parasitics -placement
+  set last $gap
+  set gap [clock_gap]
+  set step [expr {$last - $gap}]
+  if {$step <= 0.0 || [llength $delay_cells] > 40} {
+    error "clock: the delay at the $scan_reg_clock root does not close the gap of $last ns"
+  }
+}
+set_dont_touch $delay_cells
+log_step [format "clock: %d buffers at the %s root, mean arrivals %.3f ns apart at the %s corner" \
+  [llength $delay_cells] $scan_reg_clock $gap $clock_balance_corner]
+
+# Check the SRAM clock pins
+# A pin left on the clock port stops the flow. The others are logged with their arrival beside the
+# register mean, which is where the tree builder aims its leaves.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set mean [mean_clock_arrival $scan_core_clock $clock_balance_corner]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [tied $net]} continue
+    if {[llength [$net getBTerms]]} {
+      error "clock: [$inst getName]/$pin_name hangs on the clock port with no tree"
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    set arrival [get_property $pin arrival_max_rise]
+    log_step [format "clock: %s/%s on %s at %.3f ns, register mean %.3f ns" \
+      [$inst getName] $pin_name [$net getName] $arrival $mean]
+  }
+}
