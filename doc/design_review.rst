@@ -77,7 +77,7 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
        edge they cannot be routed.
      - Serious
      - Every macro is inset 40 um from the core edges.
-     - Floorplan check in CI (macro insets of 40 um); routing not run yet
+     - Floorplan check in CI (macro insets of 40 um); routing, LVS and DRC clean with no open at the macros (first full pass)
    * - R10
      - ``clk1`` and ``addr1[1:0]`` sit on the macro's top edge. Against the north or south core edge
        the port-1 tie-offs cannot be routed.
@@ -101,7 +101,7 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
        flop's setup it is about 4.8 ns.
      - Moderate
      - Text corrected. The read data is registered beside the pins, so the window is still met.
-     - Sign-off timing of the macro read paths; not run yet
+     - Sign-off timing at ss passes with +0.82 ns overall; the worst macro read path has +3.38 ns (first full pass record in ``runs/``)
    * - S1
      - Reset of one domain alone turns a command toggle and the core's stored copy unequal, so the
        core starts a correlator sweep that software never issued.

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Each row names the commit whose files made it; a run
-on a command-line setting says so. WNS, TNS and hold are at the ss corner with ideal clocks until the
-clock tree exists. Overflow is the global-route estimate after placement (gcell edges over the
+on a command-line setting says so. WNS, TNS and hold are at the ss corner, with ideal clocks until the
+clock tree exists and with extracted parasitics after routing. Overflow is the global-route estimate after placement (gcell edges over the
 adjusted capacity, all still with free tracks). Area is cell, tap and macro area over the core.
 
 .. list-table::
@@ -45,6 +45,16 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 57 edges
      - not run
      - 46%
+   * - `First full pass`_, TAPS = 11
+     - 364932a
+     - GDS, full sign-off in both modes
+     - +0.816
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0
+     - 45.9%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
+.. _First full pass: first_full_pass.rst
