@@ -372,16 +372,21 @@ so that port 0 faces the band.
      - Neighbouring logic
    * - North-west and south-west corners
      - ``u_delay_ram0`` (north), ``u_delay_ram1`` (south)
-     - input registers at the west pins, delay buffer control, filter, LMS, correlator
+     - input registers at the west pins, delay buffer control
    * - Centre, north row and south row
      - pair 0 north, pair 1 south
-     - FFT engine in the band, read-data registers in the channel beside the port-1 pins
+     - filter, LMS, correlator and FFT engine in the band, read-data registers in the channel beside
+       the port-1 pins
    * - North-east
      - ``u_power_ram``
      - power pass and peak search
    * - South-east quadrant, no macros
      -
      - registers behind the AXI4-Lite pins, spur and residual output registers at the east pins
+
+The filter, LMS and correlator sit in the centre of the band and not beside the delay macros,
+because the thousands of nets between them and the FFT path would otherwise cross the edge of a west
+region with too few tracks (run record *First full pass*).
 
 Every macro has pins on all four sides, so every macro is inset 40 um from the core edges and the
 macros are 60 um apart. The band between the rows is then about 590 um tall at the west end and

@@ -29,10 +29,9 @@ Diagnosis and fixes:
 
 - The response codes are always OKAY and address bits 1 and 0 are ignored, as the interface says.
   Both are listed under ``[[allow]]`` with that reason.
-- The 76 registers are ones that synthesis simplified by what is reachable from reset. Equivalence
-  with the synthesized netlist passed, and the equivalence checker proved the routed netlist equal to
-  the RTL from reset. On the rebuilt layout the tool's check passes, with 443 of 17,068 compare
-  points resting on 20,000 random cycles.
+- The 76 registers differed because the first run compared an 11-tap netlist with RTL whose
+  default was still ``TAPS`` = 8. With the default set to 11 the check passes, with 443 of 17,068
+  compare points resting on 20,000 random cycles.
 - The shift-mode crossing entry for the resets matched nothing, because the functional entries
   already take both resets. It was removed.
 - The npc.2 markers sat where sky130_fd_sc_hd__and2_0, whose nitride poly cut has a notch at its left
