@@ -35,6 +35,8 @@ INSERTED_OUTPUTS := scan_out
 FLOW_LIB_DIR := flow/lib
 FLOW_BLOCK_DIR := flow/$(DESIGN)
 FLOW_TCL := $(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))
+# The clock tree's own settings are read from the clock stage on, so placement does not wait on them.
+PLACE_TCL := $(filter-out $(FLOW_BLOCK_DIR)/clock.tcl,$(FLOW_TCL))
 FUNC_SDC := constraints/func.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -90,13 +92,13 @@ $(BUILD)/1_synth.v: $(call hash,$(RTL) $(FUNC_SDC) tools/synth.tcl) $(SYNTH_SETT
 	@grep -E "FLOW-040|PROOF-001" $(BUILD)/logs/1_synth.log || true
 
 # Floorplan, pins, taps, grid and scan flops
-$(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v $(FUNC_SDC) $(FLOW_TCL) flow/scripts/floorplan.tcl) $(VIEW_FILES)
+$(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v $(FUNC_SDC) $(PLACE_TCL) flow/scripts/floorplan.tcl) $(VIEW_FILES)
 	@mkdir -p $(BUILD)/logs
 	@echo "flow: floorplan"
 	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(THREADS),$(BUILD)/logs/2_floorplan.log,flow/scripts/floorplan.tcl) > /dev/null 2>&1,$(BUILD)/logs/2_floorplan.log)
 
 # Global placement, scan stitching, repair and detailed placement
-$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/place.tcl)
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/2_floorplan.odb $(FUNC_SDC) $(PLACE_TCL) flow/scripts/place.tcl)
 	@echo "flow: placement on $(PLACE_THREADS) threads"
 	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/3_place.log,flow/scripts/place.tcl) > /dev/null 2>&1,$(BUILD)/logs/3_place.log)
 	@cat $(BUILD)/reports/3_place.summary.rpt

@@ -42,8 +42,8 @@ def tcl_words(text):
 
 
 def read_settings(path):
-    names = ("target_utilisation aspect_ratio macro_inset macro_gap macro_halo sram_edge_pitch macro_plan "
-             "pin_plan signal_layers scan_chain_count scan_reg_clock scan_core_clock scan_in_port scan_out_port "
+    names = ("core_box die_box macro_inset macro_gap macro_halo sram_edge_pitch macro_plan "
+             "pin_plan clock_pins clock_pin_layer signal_layers scan_chain_count scan_reg_clock scan_core_clock scan_in_port scan_out_port "
              "scan_enable_port scan_reset_ports tap_cell")
     script = ("source {" + str(path) + "}\n"
               "foreach name {" + names + "} { puts \"$name\\t[string map {\\n { }} [set $name]]\" }\n")
@@ -151,8 +151,7 @@ class Report:
 
 
 def check_settings(report, settings):
-    expected = {"target_utilisation": 0.46, "aspect_ratio": 0.5, "macro_inset": 40.0, "macro_gap": 60.0,
-                "scan_chain_count": 8}
+    expected = {"macro_inset": 40.0, "macro_gap": 60.0, "scan_chain_count": 8}
     for name, value in expected.items():
         report.check(f"setting {name}", math.isclose(float(settings[name]), value), f"{settings[name]}, target {value}")
     report.check("setting signal_layers", settings["signal_layers"] == "met1-met4",
@@ -160,11 +159,14 @@ def check_settings(report, settings):
 
 
 def check_core(report, layout, settings, sizes, low, high):
+    die = tuple(float(value) for value in settings["die_box"].split())
+    core = tuple(float(value) for value in settings["core_box"].split())
+    report.check("die outline", all(abs(a - b) < 0.005 for a, b in zip(layout.die, die)),
+                 f"({', '.join(f'{v:.2f}' for v in layout.die)}), frozen ({', '.join(f'{v:.2f}' for v in die)})")
+    report.check("core outline", all(abs(a - b) < 0.005 for a, b in zip(layout.core, core)),
+                 f"({', '.join(f'{v:.2f}' for v in layout.core)}), frozen ({', '.join(f'{v:.2f}' for v in core)})")
     x0, y0, x1, y1 = layout.core
     width, height = x1 - x0, y1 - y0
-    ratio = height / width
-    report.check("core shape", abs(ratio - float(settings["aspect_ratio"])) < 0.01 and width > height,
-                 f"{width:.1f} x {height:.1f} um, height/width {ratio:.3f}")
     area = 0.0
     missing = set()
     for master, _ in layout.components.values():
@@ -284,6 +286,24 @@ def check_pins(report, layout, settings):
         ordered = [item[1:3] for item in sorted(sequence)]
         report.check(f"pin order {side}", ordered == sorted(ordered),
                      "interfaces grouped in the planned order, bits in index order")
+
+
+def check_clock_pins(report, layout, settings, sizes):
+    dx0, dy0, dx1, dy1 = layout.die
+    left = [name for name, (master, _) in layout.components.items() if name.endswith("u_fft_ram0_0.u_macro")]
+    right = [name for name, (master, _) in layout.components.items() if name.endswith("u_fft_ram0_1.u_macro")]
+    if len(left) != 1 or len(right) != 1:
+        report.check("clock pins", False, "the north FFT memories are not both in the layout")
+        return
+    master, (x, _, _) = layout.components[left[0]]
+    channel = (x + sizes[master][0], layout.components[right[0]][1][0])
+    for name in tcl_words(settings["clock_pins"]):
+        pin = layout.pins.get(name)
+        at = pin["at"] if pin else None
+        ok = (at is not None and pin["layer"] == settings["clock_pin_layer"] and abs(at[1] - dy1) < 1.0
+              and channel[0] < at[0] < channel[1])
+        where = f"at ({at[0]:.2f}, {at[1]:.2f}) on {pin['layer']}" if at else "not placed"
+        report.check(f"clock pin {name}", ok, f"{where}, north channel x {channel[0]:.2f} to {channel[1]:.2f}")
 
 
 def driver(layout, net):
@@ -436,6 +456,7 @@ def main():
     check_core(report, layout, settings, sizes, *args.utilisation)
     check_macros(report, layout, sizes, settings)
     check_pins(report, layout, settings)
+    check_clock_pins(report, layout, settings, sizes)
     check_scan(report, layout, settings)
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

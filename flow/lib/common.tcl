@@ -174,3 +174,60 @@ proc set_route_adjustments {adjustments} {
     set_global_routing_layer_adjustment $layer $share
   }
 }
+
+# Clock arrivals at the register clock pins of one clock
+# With both corners loaded, the latest arrival is the slow corner's and the earliest the fast corner's.
+proc clock_arrivals {clock corner} {
+  set kind [expr {$corner eq "fast" ? "min" : "max"}]
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend values [get_property $pin arrival_${kind}_rise]
+  }
+  if {![llength $values]} { error "no register clock pins on $clock" }
+  return $values
+}
+
+proc register_clock_mean {clock {corner slow}} {
+  set values [clock_arrivals $clock $corner]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Write the clock tree's figures: arrivals, skew, cells by master and clock power
+proc report_clock_figures {name} {
+  set path [file join $::env(FLOW_BUILD) reports $name.clock.rpt]
+  set report [open $path w]
+  foreach clock {core_clk reg_clk} {
+    foreach corner {slow fast} {
+      set values [clock_arrivals $clock $corner]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $report [format "%s %s sinks %d arrival min %.3f mean %.3f max %.3f spread %.3f" $clock $corner \
+        [llength $values] $low [register_clock_mean $clock $corner] $high [expr {$high - $low}]]
+    }
+  }
+  set cells [dict create]
+  set total 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match *sdlclkp* $master]} continue
+      dict incr cells $master
+      incr total
+    }
+  }
+  puts $report "clock_cells $total"
+  dict for {master count} $cells { puts $report "clock_cell $master $count" }
+  with_output_to_variable power {report_power -corner slow}
+  foreach line [split $power "\n"] {
+    if {[regexp {^(Clock|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage sum]} {
+      puts $report [format "power_%s_slow_mw %.3f" [string tolower $group] [expr {$sum * 1000.0}]]
+    }
+  }
+  close $report
+  log_step "clock figures in $path"
+}

@@ -29,4 +29,5 @@ check_constraints
 
 estimate_parasitics -placement
 report_stage 4_cts
+report_clock_figures 4_cts
 save_stage 4_cts

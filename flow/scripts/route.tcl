@@ -28,6 +28,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports 5_1_grt.congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_clock_figures 5_1_grt
+
+# Stop after global routing, to judge a change there
+if {[info exists env(FLOW_STOP_AFTER_GLOBAL_ROUTE)]} {
+  save_stage 5_1_grt
+  exit
+}
 
 # Stop short of detailed routing when setup is far from met
 set worst [worst_slack -max]
@@ -43,13 +50,11 @@ detailed_placement
 check_placement -verbose
 
 # Route in detail
-# Creating the stop file ends the route early with its violations left, for a run that does not converge.
 log_step "detailed route"
-file delete [file join $env(FLOW_BUILD) stop_route]
 detailed_route -output_drc [file join $reports 5_2_route.drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_stop_file [file join $env(FLOW_BUILD) stop_route] -or_seed 1 -verbose 1
+  -or_seed 1 -verbose 1
 check_antennas -report_file [file join $reports 5_2_route.antenna.rpt]
 global_connect
 check_supplies

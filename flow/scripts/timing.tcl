@@ -16,7 +16,9 @@ read_db [file join $env(FLOW_BUILD) $env(FLOW_STAGE).odb]
 
 # Extract with the corner's rules, then read the constraints against the routed clock arrivals
 log_step "extract $corner parasitics with [dict get $extraction_rules $corner]"
-extract_parasitics -for_timing -ext_model_file [dict get $extraction_rules $corner]
+extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+write_spef $prefix.spef
+read_spef $prefix.spef
 set ::clock_tree_built 1
 read_sdc $env(FLOW_MODE_SDC)
 
@@ -33,7 +35,7 @@ puts $summary [format "setup_tns %.3f" [total_negative_slack -max]]
 puts $summary [format "hold_wns %.3f" [worst_slack -min]]
 puts $summary [format "hold_tns %.3f" [total_negative_slack -min]]
 foreach clock {core_clk reg_clk} {
-  puts $summary [format "mean_arrival_%s %.3f" $clock [mean_clock_arrival $clock]]
+  puts $summary [format "mean_arrival_%s %.3f" $clock [register_clock_mean $clock]]
 }
 close $summary
 log_step "timing of $env(FLOW_STAGE) in $mode at $corner: [string map {"\n" ", "} [string trim [read [open $prefix.summary.rpt]]]]"

@@ -1,9 +1,21 @@
 # spx clock trees
 
+# Tree settings
+set clock_buffer_cell sky130_fd_sc_hd__clkbuf_4
+set clock_balance_corner slow
+set sram_clock_pins {clk0 clk1}
+set clock_tree_cells {
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
+  sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+
 # Build the trees
 # The tree builder takes the SRAM clock pins as sinks of the core tree, so they hang on leaf nets beside
 # the read-data registers rather than on an early branch of their own.
-clock_tree_synthesis
+clock_tree_synthesis -buf_list $clock_tree_cells
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -13,8 +25,8 @@ estimate_parasitics -placement
 # Clock buffers go in at the reg_clk port until the mean arrivals at the slow corner meet within half a
 # buffer, so that paths between the domains see no skew for hold.
 proc clock_gap {} {
-  expr {[mean_clock_arrival $::scan_core_clock $::clock_balance_corner] -
-        [mean_clock_arrival $::scan_reg_clock $::clock_balance_corner]}
+  expr {[register_clock_mean $::scan_core_clock $::clock_balance_corner] -
+        [register_clock_mean $::scan_reg_clock $::clock_balance_corner]}
 }
 set gap [clock_gap]
 set step 0.0
@@ -45,7 +57,7 @@ proc tied {net} {
   return 0
 }
 
-set mean [mean_clock_arrival $scan_core_clock $clock_balance_corner]
+set mean [register_clock_mean $scan_core_clock $clock_balance_corner]
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin_name $sram_clock_pins {

@@ -22,24 +22,25 @@ set planned_cell_area [expr {$cell_area * $cell_growth}]
 # Taps stand every 2 x tap_distance along each row, so they take a fixed share of the rows beside the macros.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_share [expr {[to_um [$tap_master getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($macro_area * (1.0 - $tap_share) + $planned_cell_area) / ($target_utilisation - $tap_share)}]
-log_step [format "cells %.0f um2 after scan, %.0f um2 planned, taps %.1f%% of rows, macros %.0f um2, core %.0f um2" \
-  $cell_area $planned_cell_area [expr {100.0 * $tap_share}] $macro_area $core_area]
+lassign $core_box core_x core_y core_right core_top
+lassign $die_box die_x die_y die_width die_height
+set core_area [expr {($core_right - $core_x) * ($core_top - $core_y)}]
+set utilisation [expr {($macro_area * (1.0 - $tap_share) + $planned_cell_area) / $core_area + $tap_share}]
+log_step [format "cells %.0f um2 after scan, %.0f um2 planned, taps %.1f%% of rows, macros %.0f um2" \
+  $cell_area $planned_cell_area [expr {100.0 * $tap_share}] $macro_area]
+log_step [format "core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um, planned utilisation %.2f%%" \
+  [expr {$core_right - $core_x}] [expr {$core_top - $core_y}] $core_x $core_y $die_width $die_height \
+  [expr {100.0 * $utilisation}]]
 
-# Size the core on the site and row grid
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
-set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_right [expr {$core_x + $core_width}]
-set core_top [expr {$core_y + $core_height}]
-set die_width [expr {$core_right + $core_x}]
-set die_height [expr {$core_top + $core_y}]
-log_step [format "core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um" \
-  $core_width $core_height $core_x $core_y $die_width $die_height]
+# Stop when the netlist no longer fits the frozen outline
+lassign $utilisation_band low high
+if {$utilisation < $low || $utilisation > $high} {
+  error [format "planned utilisation %.2f%% lies outside %.1f to %.1f%% of the frozen core" \
+    [expr {100.0 * $utilisation}] [expr {100.0 * $low}] [expr {100.0 * $high}]]
+}
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y $core_right $core_top]
+  -die_area $die_box \
+  -core_area $core_box
 source $env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
 # Place the macros
@@ -188,6 +189,17 @@ foreach {side layer interfaces} $pin_plan {
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     set position [expr {$position + $step}]
   }
+}
+
+# Place the clock pins in the north channel
+lassign [dict get $placed_macros u_fft_ram0_0] x0 y0 x1 y1
+lassign [dict get $placed_macros u_fft_ram0_1] u0 v0 u1 v1
+set pitch [expr {[track_pitch $clock_pin_layer] * $pin_pitch_tracks}]
+set position [expr {($x1 + $u0) / 2.0 - $pitch * ([llength $clock_pins] - 1) / 2.0}]
+log_step [format "place %d clock pins on the north edge at x %.2f" [llength $clock_pins] $position]
+foreach name $clock_pins {
+  place_pin -pin_name $name -layer $clock_pin_layer -location [list $position $die_height] -force_to_die_boundary
+  set position [expr {$position + $pitch}]
 }
 
 # Cut rows around the macros and insert taps

@@ -27,13 +27,12 @@ set power_net vccd1
 set ground_net vssd1
 
 # Floorplan
-# The core is 2:1, long side east-west, and sized so that cells, taps and macros fill 46% of it. Cell area
-# is the netlist's after the scan swap, grown by the expected share for the clock tree and repair; taps
-# are counted from the rows.
-set target_utilisation 0.46
-set aspect_ratio 0.5
+# The outline is frozen at the areas measured at RTL freeze, 46% utilisation on a 2:1 core. The floorplan
+# recomputes the utilisation that the netlist would give and stops outside the band below.
+set core_box {10.12 10.88 3029.56 1523.20}
+set die_box {0 0 3039.68 1534.08}
+set utilisation_band {0.455 0.465}
 set cell_growth 1.10
-set core_margin 10.0
 set site_name unithd
 set site_width 0.46
 set row_height 2.72
@@ -63,9 +62,13 @@ set pin_plan {
   south met2 {s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid
               s_axil_wready s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid
               s_axil_arready s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready irq}
-  north met2 {core_clk reg_clk core_rst_n reg_rst_n test_mode scan_en scan_in scan_out}
+  north met2 {core_rst_n reg_rst_n test_mode scan_en scan_in scan_out}
 }
 set pin_pitch_tracks 3
+# The clock pins enter through the channel between the two north FFT memories, above the middle of the
+# core, so that the trunk to the far ends of the band is as short as the die allows.
+set clock_pins {core_clk reg_clk}
+set clock_pin_layer met2
 
 # Routing
 set signal_layers met1-met4
@@ -83,11 +86,6 @@ set scan_reset_ports {core_rst_n reg_rst_n}
 # Placement
 set place_density 0.50
 set max_fanout 24
-
-# Clock tree
-set clock_buffer_cell sky130_fd_sc_hd__clkbuf_4
-set clock_balance_corner slow
-set sram_clock_pins {clk0 clk1}
 
 # Timing repair
 # Repair keeps 0.3 ns of setup in hand, the reserve that the kit update's wire capacitance will take, and
