@@ -6,3 +6,4 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include verify.mk
+include kit.mk
