@@ -225,5 +225,10 @@ taps-%:
 	@$(MAKE) --no-print-directory synth BUILD=$(BUILD)/taps$* TAPS=$*
 	@python3 scripts/count_cells.py $(BUILD)/taps$*/1_synth.v > $(BUILD)/taps$*/cell_count.txt
 
+# Logic cells by unit of the synthesized netlist
+.PHONY: unit-sizes
+unit-sizes: $(BUILD)/1_synth.v
+	python3 scripts/unit_sizes.py $(BUILD)/1_synth.v
+
 # Continuous integration: synthesis to placement and its checks
 flow-ci: place equiv early check-floorplan check-floorplan-fault image
