@@ -59,7 +59,8 @@ Runs
      - Bit-exact residuals and coefficients during adaptation at step sizes from 2\ :sup:`0` to
        2\ :sup:`-31`, saturation of the state and residual, restarts at a new delay, single
        one-LSB steps after a restart and after a reset, a walk of the state into the top of its
-       range and back, and adaptation off. Runs in test mode, with the reset synchronizers bypassed
+       range and back, and adaptation off. Runs in test mode, with the reset synchronizers bypassed.
+       Starts with the LMS update latency measurement
    * - ``fft_tones``
      - Full-scale tones at 45-degree bins, a full-scale two-tone frame, spurs around an absolute
        threshold under frames that set E to 4, 6 and 10, a transform abandoned by clearing ``FFT_EN``
@@ -83,6 +84,51 @@ copies of the RTL at ``TAPS`` = 6 and 12, the ends of the allowed range, and run
 ``workload`` on each against cases generated for that size. It was seen to fail when the cases were
 generated for another size than the RTL's.
 
+LMS update latency
+------------------
+
+The error of a sample must reach the coefficients in use within 8 cycles. The testbench measures
+this loop at the pins, because the sign-off tool does not let a bench reach inside the design and
+the gate-level runs have no hierarchy to reach into. ``COEF[k]`` reads the coefficients that the
+filter uses, and the slave samples it at the edge of the read handshake. A read whose handshake
+falls on edge h therefore returns the set registered up to edge h - 1.
+
+The ``lms`` run measures the loop before it starts its case. It drives observations of its own
+against one constant reference, about 50 cycles apart, so every change of ``COEF[0]`` belongs to
+exactly one error. For an observation captured at edge t the error register loads at edge t + 1,
+and the latency runs from that edge to the edge that registers the new set. Each observation gets
+three reads of ``COEF[0]``: one just before it, one aimed at an offset after the error edge, and one
+40 cycles after it. Over 24 updates at ``MU`` = 0 the aimed read steps from 1 to 12 cycles, so each
+update gives a lower or an upper bound, and together they fix the latency to the cycle. The figure
+is the smallest upper bound, or the largest lower bound where that is larger, so one slow update
+raises it. The run prints it as ``FIGURE lms_update_cycles`` (the sign-off figure
+``bench_lms_update_cycles``) and fails when it, or the lower bound of any single update, exceeds
+8 cycles. You can plant a tighter bound with ``+lms_bound=N``. The measurement is kept out of
+``workload`` so that the cycle count and activity of that run stay as recorded.
+
+Not every error moves a coefficient. The other slots of the measurement are counted apart and give
+no latency:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Slots
+     - Outcome
+   * - Four at ``MU`` = 31
+     - The step is 0 or -1 LSB of the state, so ``COEF[0]`` mostly stays. An unchanged slot is
+       counted as such, and one that changes is timed like any update
+   * - Two with ``LMS_EN`` clear
+     - Any change fails
+   * - One after ``LOAD_DELAY``
+     - ``COEF[0]`` must read ``COEF_START[0]`` within the bound
+   * - One with a core reset asserted in the cycle after the error edge
+     - The update is abandoned and ``COEF[0]`` must read zero
+
+A timed update at ``MU`` = 0 with no change within 40 cycles fails, and so does a change with no
+error pending. The measurement was seen to fail with ``+lms_bound=1``, and on a copy of the RTL
+whose coefficient load was delayed by seven register stages, where it measured 9 cycles.
+
 Results
 -------
 
@@ -101,6 +147,8 @@ Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
      - 4,096
    * - Residual latency, min and max
      - 6 and 6 cycles
+   * - LMS update latency, ``lms``
+     - 2 cycles
    * - Line and branch coverage
      - 98.8% and 98.6%
    * - Mutants caught
@@ -144,6 +192,8 @@ What is not tested
   ``CLEAR_COUNTERS`` against a drop). The interface gives their outcome, but the testbench cannot aim
   a register command at one core cycle.
 - ``SEQ`` wrapping at 256 reports.
+- The LMS update latency of the case traffic. Only the testbench's own isolated observations are
+  timed, and the case relies on its bit-exact residuals and coefficients instead.
 - Scan shift (``scan_en`` high). Test mode with the reset synchronizers bypassed is covered by the
   ``lms`` run.
 - The delay buffer's unknown words after power-up are not modelled; the gate-level runs of the
