@@ -23,9 +23,12 @@ check() {
 check "model unit tests" python3 -m pytest model -q
 check "twiddle ROM against its generator" python3 scripts/gen_twiddle.py --check rtl/spx_twiddle.sv
 check "test cases against their generator" python3 model/gen_cases.py --check
+check "kit update against the installed kit" make kit-update-check
+check "kit update check on planted faults" make kit-update-check-bad
 check "sign-off: lock, design, bench, coverage and mutants" make signoff-function
 check "testbench at TAPS 6 and 12" bash scripts/bench_taps.sh
 check "flow to placement with its checks" make flow-ci
+check "logic cells by unit" make unit-sizes
 check "four-state reset simulation" make four-state
 check "four-state check on a faulty copy" make four-state-bad
 check "scan shift through the placed chains" make scan-sim SCAN_NETLIST=build/spx/3_place.v
