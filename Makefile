@@ -7,3 +7,4 @@ include tools/sim.mk
 include flow/flow.mk
 include verify.mk
 include kit.mk
+include flow/eco.mk

@@ -34,7 +34,7 @@ INSERTED_OUTPUTS := scan_out
 # Flow sources
 FLOW_LIB_DIR := flow/lib
 FLOW_BLOCK_DIR := flow/$(DESIGN)
-FLOW_TCL := $(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))
+FLOW_TCL := $(filter-out $(FLOW_BLOCK_DIR)/eco.tcl,$(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl)))
 # The clock tree's own settings are read from the clock stage on, so placement does not wait on them.
 PLACE_TCL := $(filter-out $(FLOW_BLOCK_DIR)/clock.tcl,$(FLOW_TCL))
 FUNC_SDC := constraints/func.sdc
@@ -232,3 +232,9 @@ unit-sizes: $(BUILD)/1_synth.v
 
 # Continuous integration: synthesis to placement and its checks
 flow-ci: place equiv early check-floorplan check-floorplan-fault image
+
+# Worst routed paths by class: setup at ss and hold at ff
+.PHONY: paths
+paths: $(TIMING_REPORTS)
+	python3 scripts/path_classes.py --report $(BUILD)/reports/6_final.func.slow.worst_setup.rpt --def $(BUILD)/6_final.def --count 20
+	python3 scripts/path_classes.py --report $(BUILD)/reports/6_final.func.fast.worst_hold.rpt --def $(BUILD)/6_final.def --count 20

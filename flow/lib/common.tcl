@@ -231,3 +231,12 @@ proc report_clock_figures {name} {
   close $report
   log_step "clock figures in $path"
 }
+
+# Count the markers in a router DRC report
+proc count_markers {path} {
+  if {![file exists $path]} { error "no DRC report at $path" }
+  set stream [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}

@@ -16,8 +16,9 @@ check_placement -verbose
 check_supplies
 
 # Count what the router left
-with_output_to_variable drc_log {detailed_route -check_only -output_drc [file join $reports 6_final.drc.rpt]}
-puts $drc_log
+set drc_report [file join $reports 6_final.drc.rpt]
+drt::check_drc -output_file $drc_report
+log_step "routing: [count_markers $drc_report] violations in $drc_report"
 check_antennas -report_file [file join $reports 6_final.antenna.rpt]
 
 # Write the layout before extraction, which drops the router's patches

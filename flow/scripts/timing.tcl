@@ -3,16 +3,22 @@
 set block_dir $env(FLOW_BLOCK_DIR)
 source $env(FLOW_LIB_DIR)/common.tcl
 source $block_dir/setup.tcl
+if {[info exists env(FLOW_ECO)]} { source $block_dir/eco.tcl }
 set corner $env(FLOW_CORNER)
 set mode $env(FLOW_MODE)
 set reports [file join $env(FLOW_BUILD) reports]
+file mkdir $reports
 set prefix [file join $reports $env(FLOW_STAGE).$mode.$corner]
 
 # Read one corner
 read_physical_views
 foreach master $macro_masters { read_liberty [macro_view $master lib] }
 read_liberty [dict get $corner_libs $corner]
-read_db [file join $env(FLOW_BUILD) $env(FLOW_STAGE).odb]
+if {[info exists env(FLOW_DB)]} {
+  read_db $env(FLOW_DB)
+} else {
+  read_db [file join $env(FLOW_BUILD) $env(FLOW_STAGE).odb]
+}
 
 # Extract with the corner's rules, then read the constraints against the routed clock arrivals
 log_step "extract $corner parasitics with [dict get $extraction_rules $corner]"
@@ -27,6 +33,10 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $p
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 > $prefix.ends.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $prefix.hold.rpt
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 > $prefix.hold_ends.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {input_pins net fanout cap slew} -digits 3 > $prefix.worst_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {input_pins net fanout cap slew} -digits 3 > $prefix.worst_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.rpt
 report_clock_skew > $prefix.skew.rpt
 set summary [open $prefix.summary.rpt w]

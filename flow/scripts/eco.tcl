@@ -1,0 +1,171 @@
+# Kit-update ECO stage
+
+set block_dir $env(FLOW_BLOCK_DIR)
+source $env(FLOW_LIB_DIR)/common.tcl
+source $env(FLOW_LIB_DIR)/scan.tcl
+source $block_dir/setup.tcl
+source $block_dir/eco.tcl
+set ::clock_tree_built 1
+set reports [file join $env(FLOW_BUILD) reports]
+file mkdir $reports
+
+# Read the frozen layout into the updated technology
+log_step "read $env(FLOW_FROZEN_DEF) with $tech_lef"
+read_physical_views
+read_timing_views
+read_def $env(FLOW_FROZEN_DEF)
+
+# Restore the supply connection rules, which a DEF does not carry
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^vssd1$}
+read_constraints
+set_dont_use $banned_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take out fillers and decaps, and start an incremental global route
+set fillers 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+log_step "eco: $fillers fillers and decaps taken out"
+set frozen_places [dict create]
+foreach inst [[block] getInsts] {
+  dict set frozen_places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set_route_adjustments $route_adjustments
+global_route -start_incremental
+
+# Swap banned cells for allowed ones
+set touched [dict create]
+set counts [dict create]
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned_cells || ![dict exists $replacements $master]} continue
+  set replacement [[ord::get_db] findMaster [dict get $replacements $master]]
+  if {![$inst swapMaster $replacement]} { error "cannot swap [$inst getName] from $master" }
+  dict incr counts "$master -> [$replacement getName]"
+  dict set touched [$inst getName] 1
+}
+
+# Split xor3 and xnor3 into two gates
+proc net_on {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+  return $net
+}
+
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set family [regsub {_[0-9]+$} $master {}]
+  if {$master ni $banned_cells || ![dict exists $split_cells $family]} continue
+  lassign [dict get $split_cells $family] first_master second_master
+  set name [$inst getName]
+  set middle [odb::dbNet_create [block] ${name}_eco_xor]
+  set first [odb::dbInst_create [block] [[ord::get_db] findMaster $first_master] ${name}_eco_first]
+  set second [odb::dbInst_create [block] [[ord::get_db] findMaster $second_master] ${name}_eco_second]
+  foreach {pin net} [list A [net_on $inst A] B [net_on $inst B]] { [$first findITerm $pin] connect $net }
+  [$first findITerm X] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm B] connect [net_on $inst C]
+  set output [net_on $inst X]
+  [$inst findITerm X] disconnect
+  [$second findITerm [expr {[string match *xnor2* $second_master] ? "Y" : "X"}]] connect $output
+  foreach new [list $first $second] {
+    $new setLocation {*}[$inst getLocation]
+    $new setPlacementStatus PLACED
+    dict set touched [$new getName] 1
+  }
+  foreach pin {A B C} { [$inst findITerm $pin] disconnect }
+  odb::dbInst_destroy $inst
+  dict incr counts "$master -> $first_master + $second_master"
+}
+dict for {change count} $counts { log_step "eco: $count x $change" }
+
+# Legalise the grown and new cells only
+# Every other cell is locked for the legaliser and set back to placed afterwards.
+global_connect
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $touched [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Repair setup and hold on the updated wire load
+# Only what misses its margin is repaired, so that cells that meet timing keep their places.
+estimate_parasitics -placement
+report_stage 7_0_eco_swapped
+repair_design
+if {[worst_slack -max] < $eco_setup_margin} {
+  log_step "setup repair to a margin of $eco_setup_margin ns"
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[worst_slack -min] < $eco_hold_margin} {
+  log_step "hold repair to a margin of $eco_hold_margin ns"
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set resized [expr {[dict exists $frozen_places $name] && [lindex [dict get $frozen_places $name] 3] ne [[$inst getMaster] getName]}]
+  if {$resized && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set touched $name 1 }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Reroute every net on a cell that changed, moved or is new
+set rerouted [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $frozen_places $name] ||
+    [dict get $frozen_places $name] ne [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ||
+    [dict exists $touched $name]}]
+  if {!$moved} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+log_step "eco: [dict size $rerouted] nets to reroute"
+global_route -end_incremental -congestion_report_file [file join $reports 7_eco.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage 7_1_eco_grt
+
+# Route the changed nets in detail, then protect them from antenna faults
+log_step "detailed route of the changed nets"
+detailed_route -output_drc [file join $reports 7_eco.drc.rpt] \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -or_seed 1 -verbose 1
+check_antennas -report_file [file join $reports 7_eco.antenna.rpt]
+
+# Fill, check and write the layout
+# The tie cells' padding only steers the legaliser, and fillers may abut them as in the frozen layout.
+set_placement_padding -masters $tie_cell -left 0 -right 0
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+set drc_report [file join $reports 7_eco.final_drc.rpt]
+drt::check_drc -output_file $drc_report
+log_step "routing: [count_markers $drc_report] violations in $drc_report"
+save_stage 7_eco
+write_verilog [file join $env(FLOW_BUILD) 7_eco.v]
