@@ -11,6 +11,8 @@ related_clocks = [["core_clk", "reg_clk"]]
 variant = "base"
 design_file = "design.json"
 build = "build/spx"
+eco_build = "build/spx-eco"
+kit_build = "build/kit"
 
 # Timing modes
 [[mode]]
