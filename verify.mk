@@ -40,5 +40,18 @@ four-state:
 four-state-bad:
 	bash scripts/four_state.sh --fault zero-fill
 
-# Sign-off also runs the project's own checks: scan shift on the final netlist and the four-state run
-signoff: scan-sim four-state
+# Scan shift through the chains of the ECO netlist
+.PHONY: scan-sim-eco own-checks
+scan-sim-eco: $(ECO_BUILD)/7_eco.v
+	SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_OUT=build/dft/scan-eco bash scripts/scan_shift.sh
+
+# Own checks of both layouts, which sign-off runs beside its own
+OWN_CHECKS := scan-sim scan-sim-eco four-state check-floorplan-final unit-sizes kit-update-check power-sources-check \
+	eco-banned-check eco-macros-check twiddle-check
+own-checks: $(OWN_CHECKS)
+signoff: own-checks
+
+# Twiddle ROM against its generator
+.PHONY: twiddle-check
+twiddle-check:
+	python3 scripts/gen_twiddle.py --check rtl/spx_twiddle.sv

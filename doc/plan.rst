@@ -358,7 +358,45 @@ Utilization is the area of all placed instances, standard cells, taps and macros
 which is also how the sign-off placement report counts it. The seven macros take 1.616 mm²
 (3 x 683.10 x 416.54 um and 4 x 479.78 x 397.50 um). With about 0.47 mm² of standard cells and taps
 after scan, clock tree and repair, 46% gives a core of about 4.5 mm², 3,000 um east-west by 1,500 um
-north-south. The outline is fixed from the measured cell area at RTL freeze.
+north-south.
+
+The outline is frozen from the areas measured on the netlist at RTL freeze, so that a repair setting,
+a tool update or an ECO cannot move it. The table gives the derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells after the scan swap
+     - 392,579 um²
+     - synthesized netlist, scan flop areas
+   * - Growth for clock tree and repair
+     - x 1.10, 431,837 um²
+     - first full pass
+   * - Macros
+     - 1,616,466 um²
+     - seven SRAM outlines
+   * - Taps
+     - 1.64% of the rows
+     - one 0.46 um tap every 28 um
+   * - Core area at 46%
+     - (1,616,466 x 0.9836 + 431,837) / (0.46 − 0.0164) = 4,557,700 um²
+     -
+   * - Core, 2:1 on the site and row grid
+     - 3,019.44 x 1,512.32 um (6,564 sites, 556 rows)
+     -
+   * - Core origin, 10 um margin on the grid
+     - (10.12, 10.88) um
+     -
+   * - Die
+     - 3,039.68 x 1,534.08 um, 4,663,112 um²
+     -
+
+The block's setup holds the core and die as these numbers. The floorplan still computes the
+utilization that the netlist would give in the frozen core and stops outside 45.5 to 46.5%. The routed
+design measures 45.9% with fillers left out.
 
 Data flows west to east along a band through the middle of the die, between a north row and a south
 row of macros, so no stream crosses a macro. North-row macros are placed R0 and south-row macros MX,
@@ -392,12 +430,60 @@ Every macro has pins on all four sides, so every macro is inset 40 um from the c
 macros are 60 um apart. The band between the rows is then about 590 um tall at the west end and
 620 um in the centre. Signals route on met1 to met4, which the macros obstruct, so all crossings run
 in the band and the channels. Pins are on met3 on the west and east edges and on met2 on the north and
-south edges, grouped by interface in the order of the port table.
+south edges, grouped by interface in the order of the port table. The two clock pins are the
+exception. They enter on met2 through the 60 um channel between the two north FFT memories, at
+x = 1,518.7 and 1,521.0 um, above the middle of the core.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps
 across every macro joined to its met4 supply pins. The SoC feeds the block at the ends of its met5
 straps on the west and east core edges, and the IR analysis is fed there. Each macro adds 6 mW. The
 drop must stay within 3% per rail.
+
+Clock tree
+----------
+
+Both trees start at the clock pins in the north channel. From there the longest way to a register is
+about 1,000 um south to the band and 1,500 um along it to the east or west end, 2.5 mm in all, against
+3.2 mm from the pins' first place at x = 850 um. At roughly 0.75 ns of repeated wire per millimetre at
+ss that is worth about 0.4 ns of insertion.
+
+The tree builder clusters the sinks under leaf drivers up to the fanout limit of 24 and sizes every
+cell by its load. It takes only clock buffers and inverters of drive 2 and up, and plain buffers and
+inverters of drive 2 and up, because the drive-1 cells that it otherwise picks as balancing delays are
+slow, load-sensitive and banned by the kit update. The trunk then comes out as clkinv_16, inv_16 and
+buf_12 stages and the leaves as clkbuf_4, buf_6 and buf_8. Clock nets route on met3 and met4, and the
+upper half of the tree's levels take the tree builder's default non-default rule (double spacing),
+which also keeps the trunk's coupling low when the kit update raises met3 and met4 capacitance.
+
+The SRAM clock pins are sinks of the ``core_clk`` tree beside the registers that read them, so that
+each macro is clocked within about 0.1 ns of the register mean. ``reg_clk`` has a shallower tree of its
+own, and clock buffers at its root delay it to the ``core_clk`` register mean at ss, so that paths
+between the two domains see no skew for hold.
+
+.. list-table:: Tree figures
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Routed, sign-off
+   * - Insertion at ss, ``core_clk`` / ``reg_clk``
+     - about 2.6 ns
+     - 2.55 / 2.66 ns
+   * - Insertion at ff
+     - about 1.0 ns
+     - 0.95 / 0.99 ns
+   * - Skew
+     - under 0.3 ns
+     - 0.29 ns
+   * - Port skew
+     - under 0.2 ns
+     - 0.19 ns
+   * - Clock power on the workload
+     - about 7 mW
+     - 6.9 mW
+
+The routed figures come from the sign-off run recorded in runs/signoff.csv (run record *Closure under
+the full limits*).
 
 Scan and clock gating
 ---------------------

@@ -62,7 +62,7 @@ banned-frozen: $(KIT_FILES) $(FROZEN_DEF)
 
 # No banned cell in the ECO layout
 eco-banned-check: $(KIT_FILES) $(ECO_BUILD)/7_eco.def
-	$(BANNED_CELLS) --def $(ECO_DEF) --netlist $(ECO_DEF:.def=.v) --expect-none
+	$(BANNED_CELLS) --def $(ECO_DEF) --expect-none
 
 # The same check must fail on the frozen layout, which still holds banned cells
 eco-banned-check-bad: $(KIT_FILES) $(FROZEN_DEF)
@@ -81,3 +81,13 @@ eco-macros-check-bad: $(FROZEN_DEF)
 	python3 scripts/check_macros_frozen.py --frozen $(FROZEN_DEF) --plant-move $(ECO_CHECKS)/moved_macro.def
 
 eco-checks: eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad
+
+# Whole sign-off of the ECO layout
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+signoff: $(ECO_BUILD)/signoff.verdict
+$(ECO_BUILD)/signoff.verdict: $(call hash,$(BUILD)/1_synth.v $(BUILD)/6_final.def $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds \
+	$(KIT_FILES) $(SIGNOFF_INPUTS))
+	@echo "flow: sign-off of the ECO layout in $(ECO_SIGNOFF_OUT)"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) -D build=$(BUILD) \
+		$(SIGNOFF_DEFS) | tee $(ECO_BUILD)/logs/signoff.log
+	@tail -n 1 $(ECO_BUILD)/logs/signoff.log | grep -E "^SIGNOFF (PASS|OPEN)" > $@

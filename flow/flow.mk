@@ -72,6 +72,7 @@ FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FL
 run_logged = $(1) || { tail -n 30 $(2); echo "flow: failed, see $(2)"; exit 1; }
 
 .DELETE_ON_ERROR:
+.PHONY: check-floorplan-final power-sources-check
 .PHONY: FORCE synth floorplan place clock route final timing gds signoff early equiv check-floorplan check-floorplan-fault image taps power-sources flow-ci
 FORCE:
 
@@ -196,10 +197,12 @@ $(BUILD)/equiv/verdict.txt: $(call hash,$(BUILD)/3_place.v $(RTL))
 	@echo "flow: equivalence of the placed netlist with the RTL"
 	@$(call equiv_command,$(BUILD)/3_place.v,$(BUILD)/equiv,$(BUILD)/synth_stages)
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed and of the final design
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(FLOW_BLOCK_DIR)/setup.tcl
 check-floorplan: $(BUILD)/3_place.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/3_place.def
+check-floorplan-final: $(BUILD)/6_final.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/6_final.def --utilisation 0.455 0.465
 
 # The same check must fail on a layout with a south macro turned the wrong way
 check-floorplan-fault: $(BUILD)/3_place.def
@@ -216,6 +219,8 @@ check-floorplan-fault: $(BUILD)/3_place.def
 # IR feed points at the ends of the met5 straps, for the sign-off configuration
 power-sources: $(BUILD)/6_final.def
 	python3 scripts/power_sources.py $(BUILD)/6_final.def met5 signoff/power.toml
+power-sources-check: $(BUILD)/6_final.def
+	python3 scripts/power_sources.py --check $(BUILD)/6_final.def met5 signoff/power.toml
 
 # Cell counts at three filter lengths
 TAPS_VALUES := 6 8 12

@@ -10,6 +10,7 @@ from pathlib import Path
 
 FLOP = re.compile(r"__(s?e?df)")
 SCAN_FLOP = re.compile(r"__se?df")
+FILLER = re.compile(r"__(fill|decap)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 DEF_ORIENT = {"R0": "N", "MX": "FS", "R180": "S", "MY": "FN"}
 
@@ -170,6 +171,8 @@ def check_core(report, layout, settings, sizes, low, high):
     area = 0.0
     missing = set()
     for master, _ in layout.components.values():
+        if FILLER.search(master):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -178,7 +181,7 @@ def check_core(report, layout, settings, sizes, low, high):
     report.check("cell sizes", not missing, f"{len(missing)} masters without a LEF size {sorted(missing)[:5]}")
     utilisation = area / (width * height)
     report.check("utilisation", low <= utilisation <= high,
-                 f"{100 * utilisation:.1f}% of the core (cells, taps and macros), allowed {100 * low:.1f} to {100 * high:.1f}%")
+                 f"{100 * utilisation:.1f}% of the core (cells, taps and macros, no fillers or decaps), allowed {100 * low:.1f} to {100 * high:.1f}%")
 
 
 def macro_boxes(layout, sizes, settings):

@@ -6,9 +6,11 @@ from pathlib import Path
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: power_sources.py DEF LAYER OUTPUT")
-    layout, layer, output = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
+    check = "--check" in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
+    if len(arguments) != 3:
+        sys.exit("usage: power_sources.py [--check] DEF LAYER OUTPUT")
+    layout, layer, output = Path(arguments[0]), arguments[1], Path(arguments[2])
     text = layout.read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
@@ -34,7 +36,13 @@ def main():
         lines += [f"sources.{name.group(1)} = [", body, "]"]
     if len(lines) == 3:
         sys.exit(f"power_sources: no horizontal {layer} straps in {layout}")
-    output.write_text("\n".join(lines) + "\n")
+    text = "\n".join(lines) + "\n"
+    if check:
+        if not output.exists() or output.read_text() != text:
+            sys.exit(f"power_sources: FAIL {output} differs from the feed points of {layout}")
+        print(f"power_sources: {output} matches {layout}")
+        return
+    output.write_text(text)
 
 
 if __name__ == "__main__":

@@ -32,3 +32,24 @@ rcx = "$kit_build/rules.openrcx.sky130A.min.calibre"
 start = "$build/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "The kit update is not functional: the ECO swaps banned cells and repairs timing inside the frozen outline, so the top level keeps the block's outline, pin shapes and pin order. Cells, wires and the clock tree may change."
+
+# Faults for the ECO's own checks
+[[fault]]
+name = "banned_buffer_planted"
+build = "python3 tests/faults/plant_cell.py $eco_build/7_eco.def sky130_fd_sc_hd__buf_1"
+command = "python3 scripts/banned_cells.py --banned $kit_build/banned_cells.txt --def $eco_build/7_eco.def --expect-none"
+says = "banned instances"
+needs = ["$eco_build/7_eco.def"]
+
+[[fault]]
+name = "macro_moved_one_site"
+build = "python3 scripts/check_macros_frozen.py --frozen $build/6_final.def --plant-move $eco_build/7_eco.def"
+command = "python3 scripts/check_macros_frozen.py --frozen $build/6_final.def --eco $eco_build/7_eco.def"
+says = "FAIL macro"
+needs = ["$build/6_final.def", "$eco_build/7_eco.def"]
+
+[[fault]]
+name = "kit_rc_unscaled"
+build = "python3 tests/faults/edit_text.py $kit_build/setRC.tcl 1.5258096E-04 1.36233E-04"
+command = "python3 scripts/check_kit_update.py --flow-home /opt/orfs/flow --pdk-root /opt/pdk --kit $kit_build"
+says = "not scaled"

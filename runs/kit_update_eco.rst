@@ -1,0 +1,162 @@
+Kit-update ECO
+==============
+
+The kit update raises the wire capacitance per unit length of met1 to met4 by 12% in the technology LEF
+and in the extraction rules, and bans xor3 and xnor3 cells, every buffer and inverter of drive 1 and the
+delay gates dlygate4sd1_1 and dlygate4sd2_1 (*Burford-SPX plan*, section Timing budgets). It is applied
+by ECO to the frozen routed layout, whose outline, pins and macros stay where they are. ``make
+kit-update`` writes the updated files under ``build/kit`` and ``make kit-update-check`` holds each one to
+its source (*Burford-SPX integration*, section Kit update).
+
+Impact on the frozen layout
+---------------------------
+
+``make impact`` times the frozen layout with the updated extraction rules, and ``make banned-frozen``
+counts the banned cells. Both ran on the layout of the closure run (commit given in the README's results
+table).
+
+.. list-table:: Timing of the frozen layout, flow extraction, mode func
+   :header-rows: 1
+
+   * - Figure
+     - Kit as installed
+     - Updated extraction
+   * - Setup WNS at ss
+     - +0.853 ns
+     - +0.679 ns
+   * - Hold WNS at ff
+     - +0.129 ns
+     - +0.134 ns
+   * - Mean ``core_clk`` register arrival at ss
+     - 2.628 ns
+     - 2.743 ns
+   * - Mean ``core_clk`` register arrival at ff
+     - 0.970 ns
+     - 1.007 ns
+
+The worst setup path stays in the power accumulation (``u_power.new_aligned`` to ``u_power.acc_sum``)
+and loses 0.17 ns. The clock tree runs on met3 and met4 and gets 0.115 ns later at ss, which both ends
+of a path share. No path fails, so the update needs no setup repair. Hold at ff is unchanged because the
+capacitance slows launch and capture alike.
+
+.. list-table:: Banned cells in the frozen layout, by master and origin
+   :header-rows: 1
+
+   * - Master
+     - Instances
+     - Synthesis
+     - Repair and port buffers
+     - Hold buffers
+     - Antenna and other
+   * - xnor3_1
+     - 2
+     - 2
+     - 0
+     - 0
+     - 0
+   * - buf_1
+     - 509
+     - 9
+     - 360
+     - 0
+     - 140
+   * - clkbuf_1
+     - 175
+     - 0
+     - 153
+     - 22
+     - 0
+   * - inv_1
+     - 1,466
+     - 1,087
+     - 375
+     - 0
+     - 4
+   * - clkinv_1
+     - 23
+     - 16
+     - 6
+     - 0
+     - 1
+   * - Total
+     - 2,175
+     - 1,114
+     - 894
+     - 22
+     - 145
+
+The clock tree holds no banned cell, because it is built from drive-2 cells and up (*Burford-SPX plan*,
+section Clock tree). By unit the 2,175 cells fall in ``u_lms`` (449), ``u_fft`` (403), ``u_fir`` (390),
+``u_regs`` (284), ``u_power`` (112), ``u_peak`` (109), ``u_correlator`` (86), ``u_spur_out`` (84),
+``u_delay_buffer`` (74), ``u_input`` (69), ``u_control`` (51), ``u_residual_out`` (44) and the core reset
+synchronizer (3); 17 sit on nets between units and are not attributed.
+
+ECO plan
+--------
+
+The plan follows from the impact:
+
+* Every inv_1 becomes inv_2, which has the same 1.38 um footprint, so 1,466 cells change in place.
+* buf_1, clkbuf_1 and clkinv_1 become their drive-2 cells, one site wider. The 707 cells are legalized
+  with every other cell locked, so only they and their neighbours' free sites are involved.
+* The two xnor3_1 cells are split into an xor2_1 and an xnor2_1, placed at the old cell and legalized.
+* The drive-2 cells are faster, so the 22 hold buffers that were clkbuf_1 lose delay. Hold is repaired
+  at ff to 0.05 ns on the updated wire load. Setup is repaired only if it goes negative, since the
+  impact leaves 0.68 ns.
+* The repair runs with every banned cell marked don't-use, so it cannot bring one back.
+* Every net on a changed, moved or new cell loses its detailed wires and is routed again from an
+  incremental global route, then checked for antennas and DRC, and the rows are filled.
+
+ECO run
+-------
+
+``make eco`` ran the plan on the closure layout.
+
+.. code-block:: text
+
+   flow: eco: 1466 x sky130_fd_sc_hd__inv_1 -> sky130_fd_sc_hd__inv_2
+   flow: eco: 23 x sky130_fd_sc_hd__clkinv_1 -> sky130_fd_sc_hd__clkinv_2
+   flow: eco: 509 x sky130_fd_sc_hd__buf_1 -> sky130_fd_sc_hd__buf_2
+   flow: eco: 175 x sky130_fd_sc_hd__clkbuf_1 -> sky130_fd_sc_hd__clkbuf_2
+   flow: eco: 2 x sky130_fd_sc_hd__xnor3_1 -> sky130_fd_sc_hd__xor2_1 + sky130_fd_sc_hd__xnor2_1
+   flow: hold repair to a margin of 0.05 ns
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   flow: eco: 4131 nets to reroute
+   flow: routing: 0 violations in build/spx-eco/reports/7_eco.final_drc.rpt
+
+After the swaps, hold at ff read +0.021 ns on placement estimates, so the hold repair was needed. The
+sign-off's ``frozen`` check counts 58 cells added, 2 removed, 2,173 resized and 228 moved, and 4,212
+nets rerouted. Outline, pin shapes and pin order are unchanged, and ``make eco-macros-check`` finds every
+macro's name, master, place and orientation equal to the frozen layout's. ``make eco-banned-check``
+finds no banned instance.
+
+.. list-table:: Sign-off before and after the ECO, both under the locked limits
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, installed kit
+     - ECO, updated kit
+   * - Setup slack at ss / tt / ff
+     - +1.010 / +3.809 / +4.728 ns
+     - +0.820 / +3.699 / +4.656 ns
+   * - Hold slack at ss / tt / ff
+     - +0.519 / +0.240 / +0.125 ns
+     - +0.439 / +0.195 / +0.099 ns
+   * - Clock latency (``reg_clk`` at ss)
+     - 2.660 ns
+     - 2.745 ns
+   * - Clock skew / port skew
+     - 0.293 / 0.186 ns
+     - 0.317 / 0.182 ns
+   * - Clock power / total power on the workload
+     - 6.93 / 99.40 mW
+     - 7.23 / 100.89 mW
+   * - IR drop
+     - 0.375%
+     - 0.379%
+   * - Utilization
+     - 45.85%
+     - 45.88%
+   * - Banned instances
+     - 2,175
+     - 0
