@@ -55,6 +55,27 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 0
      - 45.9%
 
+   * - `Closure`_, TAPS = 11
+     - 82f79fc
+     - GDS, full sign-off in both modes
+     - +1.010
+     - 0
+     - +0.125 (ff)
+     - 0
+     - 0
+     - 45.85%
+   * - `Kit-update ECO`_ on the closure layout, updated kit
+     - 82f79fc
+     - GDS, full sign-off in both modes
+     - +0.820
+     - 0
+     - +0.099 (ff)
+     - 0
+     - 0
+     - 45.88%
+
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
 .. _First full pass: first_full_pass.rst
+.. _Closure: closure.rst
+.. _Kit-update ECO: kit_update_eco.rst

@@ -2,19 +2,20 @@ name,figure,value
 spx-base,bench_cycles,26467
 spx-base,bench_cycles_per_sample,4
 spx-base,bench_cycles_per_spectrum,4096
+spx-base,bench_lms_update_cycles,2
 spx-base,bench_residual_latency_max_cycles,6
 spx-base,bench_residual_latency_min_cycles,6
-spx-base,cell_area_um2,429358
+spx-base,cell_area_um2,428841
 spx-base,core_area_um2,4.56636e+06
 spx-base,die_area_um2,4.66311e+06
 spx-base,excepted_endpoints,12
 spx-base,exceptions,6
-spx-base,hold_slack_ns,0.076135
+spx-base,hold_slack_ns,0.124587
 spx-base,max_delays_ns,12.82
 spx-base,period_ns,12.82
-spx-base,power_mw,99.6021
+spx-base,power_mw,99.3971
 spx-base,residual_latency_spread,0
-spx-base,setup_slack_ns,0.81645
+spx-base,setup_slack_ns,1.01001
 spx-base,synth_cells,37652
 spx-base,timed_endpoints,26490
-spx-base,wire_length_um,2.46674e+06
+spx-base,wire_length_um,2.46409e+06
