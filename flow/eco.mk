@@ -2,7 +2,7 @@
 
 ECO_BUILD ?= build/$(DESIGN)-eco
 ECO_TCL := $(FLOW_TCL) $(FLOW_BLOCK_DIR)/eco.tcl
-ECO_ENV := $(FLOW_ENV) FLOW_ECO=1 FLOW_KIT=$(KIT_BUILD)
+ECO_ENV := $(FLOW_ENV) FLOW_ECO=1 FLOW_KIT=$(KIT_BUILD) FLOW_IMPACT=$(ECO_BUILD)/impact
 
 .PHONY: impact eco eco-timing eco-gds
 
@@ -19,12 +19,13 @@ $(ECO_BUILD)/impact/reports/6_final.func.%.summary.rpt: $(call hash,$(BUILD)/6_f
 
 # Banned cells swapped, repair, incremental route and fill
 eco: $(ECO_BUILD)/7_eco.odb
-$(ECO_BUILD)/7_eco.odb: $(call hash,$(BUILD)/6_final.def $(FUNC_SDC) $(ECO_TCL) flow/scripts/eco.tcl) $(KIT_FILES) $(VIEW_FILES)
+$(ECO_BUILD)/7_eco.odb: $(call hash,$(BUILD)/6_final.def $(FUNC_SDC) $(ECO_TCL) flow/scripts/eco.tcl) $(KIT_FILES) $(VIEW_FILES) \
+	$(IMPACT_REPORTS)
 	@mkdir -p $(ECO_BUILD)/logs
 	@echo "flow: kit-update ECO on $(PLACE_THREADS) threads"
 	@$(call run_logged,$(ECO_ENV) FLOW_BUILD=$(ECO_BUILD) FLOW_FROZEN_DEF=$(BUILD)/6_final.def \
 		$(call pnr_command,$(PLACE_THREADS),$(ECO_BUILD)/logs/7_eco.log,flow/scripts/eco.tcl) > /dev/null 2>&1,$(ECO_BUILD)/logs/7_eco.log)
-	@grep -E "^flow: (eco|routing):" $(ECO_BUILD)/logs/7_eco.log
+	@grep -E "^flow: (eco|routing|setup|hold)" $(ECO_BUILD)/logs/7_eco.log
 
 $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v: $(ECO_BUILD)/7_eco.odb
 
@@ -89,5 +90,6 @@ $(ECO_BUILD)/signoff.verdict: $(call hash,$(BUILD)/1_synth.v $(BUILD)/6_final.de
 	$(KIT_FILES) $(SIGNOFF_INPUTS))
 	@echo "flow: sign-off of the ECO layout in $(ECO_SIGNOFF_OUT)"
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) -D build=$(BUILD) \
+		-D eco_build=$(ECO_BUILD) -D kit_build=$(KIT_BUILD) \
 		$(SIGNOFF_DEFS) | tee $(ECO_BUILD)/logs/signoff.log
 	@tail -n 1 $(ECO_BUILD)/logs/signoff.log | grep -E "^SIGNOFF (PASS|OPEN)" > $@

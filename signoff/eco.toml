@@ -30,8 +30,8 @@ rcx = "$kit_build/rules.openrcx.sky130A.min.calibre"
 
 [frozen]
 start = "$build/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "The kit update is not functional: the ECO swaps banned cells and repairs timing inside the frozen outline, so the top level keeps the block's outline, pin shapes and pin order. Cells, wires and the clock tree may change."
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "The kit update is not functional: the ECO swaps banned cells and repairs timing inside the frozen outline, so the top level keeps the block's outline, pin shapes and pin order, and the clock tree holds no banned cell and stays as built. Other cells and their wires may change."
 
 # Faults for the ECO's own checks
 [[fault]]

@@ -24,7 +24,14 @@ add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VNB$}
 add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^vssd1$}
 read_constraints
 set_dont_use $banned_cells
+set_dont_touch [get_cells ${scan_reg_clock}_delay*]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the frozen layout's parasitics, extracted with the updated rules, for every repair below
+dict for {corner spef} $frozen_parasitics {
+  log_step "read $corner parasitics $spef"
+  read_spef -corner $corner $spef
+}
 
 # Take out fillers and decaps, and start an incremental global route
 set fillers 0
@@ -47,8 +54,13 @@ set touched [dict create]
 set counts [dict create]
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni $banned_cells || ![dict exists $replacements $master]} continue
-  set replacement [[ord::get_db] findMaster [dict get $replacements $master]]
+  if {$master ni $banned_cells || [dict exists $split_cells [regsub {_[0-9]+$} $master {}]]} continue
+  if {![dict exists $replacements $master]} { error "no replacement for the banned [$inst getName] ($master)" }
+  set replacement_name [dict get $replacements $master]
+  if {[string match antload* [$inst getName]] && [dict exists $load_replacements $master]} {
+    set replacement_name [dict get $load_replacements $master]
+  }
+  set replacement [[ord::get_db] findMaster $replacement_name]
   if {![$inst swapMaster $replacement]} { error "cannot swap [$inst getName] from $master" }
   dict incr counts "$master -> [$replacement getName]"
   dict set touched [$inst getName] 1
@@ -102,8 +114,8 @@ detailed_placement
 check_placement -verbose
 
 # Repair setup and hold on the updated wire load
-# Only what misses its margin is repaired, so that cells that meet timing keep their places.
-estimate_parasitics -placement
+# Only what misses its margin is repaired, so that cells that meet timing keep their places. Nets keep
+# their extracted parasitics, and only nets that repair adds are estimated.
 report_stage 7_0_eco_swapped
 repair_design
 if {[worst_slack -max] < $eco_setup_margin} {
@@ -146,16 +158,32 @@ dict for {name net} $rerouted {
 }
 log_step "eco: [dict size $rerouted] nets to reroute"
 global_route -end_incremental -congestion_report_file [file join $reports 7_eco.congestion.rpt]
-estimate_parasitics -global_routing
-report_stage 7_1_eco_grt
 
-# Route the changed nets in detail, then protect them from antenna faults
+# Protect the rerouted nets with diodes, as the frozen layout's were
+log_step "antenna repair of the rerouted nets"
+repair_antennas $antenna_diode_cell -ratio_margin $antenna_margin
+foreach inst [[block] getInsts] {
+  if {![dict exists $frozen_places [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $frozen_places [$inst getName]] 3] eq [[$inst getMaster] getName] &&
+      [lrange [dict get $frozen_places [$inst getName]] 0 2] eq [concat [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Route the changed nets in detail
 log_step "detailed route of the changed nets"
 detailed_route -output_drc [file join $reports 7_eco.drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -or_seed 1 -verbose 1
-check_antennas -report_file [file join $reports 7_eco.antenna.rpt]
+with_output_to_variable antenna_log {check_antennas -report_file [file join $reports 7_eco.antenna.rpt]}
+puts $antenna_log
+if {![regexp {Found 0 net violations} $antenna_log]} { error "antenna violations after the ECO's route" }
 
 # Fill, check and write the layout
 # The tie cells' padding only steers the legaliser, and fillers may abut them as in the frozen layout.
@@ -166,6 +194,16 @@ check_placement -verbose
 check_supplies
 set drc_report [file join $reports 7_eco.final_drc.rpt]
 drt::check_drc -output_file $drc_report
-log_step "routing: [count_markers $drc_report] violations in $drc_report"
+set markers [count_markers $drc_report]
+log_step "routing: $markers violations in $drc_report"
+if {$markers} { error "the ECO's route leaves $markers DRC violations" }
+
+# Stop on a banned cell left anywhere
+set left {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $banned_cells} { lappend left [$inst getName] }
+}
+if {[llength $left]} { error "[llength $left] banned cells remain, such as [lrange $left 0 4]" }
+log_step "eco: no banned cell remains"
 save_stage 7_eco
 write_verilog [file join $env(FLOW_BUILD) 7_eco.v]

@@ -32,14 +32,23 @@ set replacements {
   sky130_fd_sc_hd__dlygate4sd1_1  sky130_fd_sc_hd__dlygate4sd3_1
   sky130_fd_sc_hd__dlygate4sd2_1  sky130_fd_sc_hd__dlygate4sd3_1
 }
+# Antenna load cells only add gate area, so theirs must not shrink: buf_1's input is 0.1965 um2 and
+# clkbuf_2's 0.213 um2, against 0.159 um2 for buf_2.
+set load_replacements {
+  sky130_fd_sc_hd__buf_1          sky130_fd_sc_hd__clkbuf_2
+}
 set split_cells {
   sky130_fd_sc_hd__xor3  {sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xor2_1}
   sky130_fd_sc_hd__xnor3 {sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1}
 }
 
 # Repair
-# The updated extraction takes 0.17 ns of setup at ss and leaves hold at ff unchanged on the frozen layout
-# (run record Kit-update ECO), so setup is repaired only if it goes negative, and hold keeps the margin
-# that the faster drive-2 cells eat into.
+# Repair reads the frozen layout's parasitics, extracted with the updated rules. Hold keeps the frozen
+# flow's 0.1 ns at ff, since the drive-2 cells take about 0.05 ns from paths behind swapped port and hold
+# buffers. Setup keeps 0.68 ns after the update on the frozen layout (run record Kit-update ECO), so it is
+# repaired only if it goes negative.
+set frozen_parasitics [dict create \
+  slow $env(FLOW_IMPACT)/reports/6_final.func.slow.spef \
+  fast $env(FLOW_IMPACT)/reports/6_final.func.fast.spef]
 set eco_setup_margin 0.0
-set eco_hold_margin 0.05
+set eco_hold_margin 0.10
