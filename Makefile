@@ -8,3 +8,4 @@ include flow/flow.mk
 include verify.mk
 include kit.mk
 include flow/eco.mk
+include flow/views.mk

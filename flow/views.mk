@@ -1,0 +1,134 @@
+# Hand-off views of the frozen and the ECO layout
+
+VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_MODES := func shift
+VIEWS_THREADS ?= $(THREADS)
+VIEWS_FROZEN_OUT ?= $(BUILD)/views_out
+VIEWS_ECO_OUT ?= $(ECO_BUILD)/views_out
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_ECO_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+VIEWS_CHECK := python3 scripts/views_check.py
+VIEWS_SCRIPTS := flow/scripts/views.tcl scripts/views_check.py
+READBACK_SCRIPTS := flow/scripts/views_readback.tcl scripts/views_check.py scripts/check_macros_frozen.py
+# Drivers with loads that a SPEF may leave without parasitics. Outputs on no net (unused SRAM read ports,
+# adder carries, tie and antenna cells) have nothing to annotate and are counted apart.
+VIEWS_UNANNOTATED ?= 0
+VIEWS_PLANT_PIN ?= s_axil_rdata[5]
+
+.PHONY: views views-frozen views-eco views-readback-bad
+
+views: views-frozen views-eco
+
+# Views of one database: folder, database without its extension, environment, flow scripts, other inputs,
+# sign-off folder
+define views_rules
+# Copy of the layout, so that the set stays whole when the flow writes a new one
+$(1)/spx.gds: $(2).gds
+	@mkdir -p $(1)
+	cp $$< $$@
+
+# Abstract and netlists
+$(1)/work/spx.abstract.lef $(1)/spx.v $(1)/spx.pg.v &: $$(call hash,$(2).odb $(4) $(VIEWS_SCRIPTS)) $(5)
+	@mkdir -p $(1)/logs
+	@echo "views: abstract and netlists of $(2).odb"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_DB=$(2).odb VIEWS_STEP=layout \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/layout.log,flow/scripts/views.tcl) > /dev/null 2>&1,$(1)/logs/layout.log)
+	@grep "^flow: views" $(1)/logs/layout.log
+
+$(1)/spx.lef: $(1)/work/spx.abstract.lef $$(call hash,$(2).def scripts/views_check.py)
+	$(VIEWS_CHECK) trim-lef --def $(2).def $$< $$@
+
+# Stand-alone constraints by mode, and the functional ones without port drivers for the models
+$(foreach mode,$(VIEWS_MODES),$(1)/spx.$(mode).sdc): $(1)/spx.%.sdc: $$(call hash,$(2).odb constraints/%.sdc $(4) \
+	$(VIEWS_SCRIPTS)) $(5)
+	@mkdir -p $(1)/logs
+	@echo "views: $$* constraints of $(2).odb"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_DB=$(2).odb VIEWS_STEP=constraints VIEWS_MODE=$$* \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/constraints.$$*.log,flow/scripts/views.tcl) > /dev/null 2>&1,$(1)/logs/constraints.$$*.log)
+
+$(1)/spx.model.sdc: $(1)/spx.func.sdc $$(call hash,scripts/views_check.py)
+	$(VIEWS_CHECK) model-sdc $$< $$@
+
+# Parasitics and timing model, one corner to a session
+$(foreach corner,$(VIEWS_CORNERS),$(1)/spx_$(corner).lib): $(1)/spx_%.lib: $(1)/spx.model.sdc \
+	$$(call hash,$(2).odb $(4) $(VIEWS_SCRIPTS)) $(5)
+	@mkdir -p $(1)/logs
+	@echo "views: timing model and parasitics of $(2).odb at $$*"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_DB=$(2).odb VIEWS_STEP=corner VIEWS_CORNER=$$* \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/corner.$$*.log,flow/scripts/views.tcl) > /dev/null 2>&1,$(1)/logs/corner.$$*.log)
+
+$(foreach corner,$(VIEWS_CORNERS),$(1)/spx.$(corner).spef): $(1)/spx.%.spef: $(1)/spx_%.lib
+
+# Pin order and macro power
+$(1)/spx.pins.csv: $$(call hash,$(2).def scripts/check_macros_frozen.py)
+	@mkdir -p $(1)
+	python3 scripts/check_macros_frozen.py --frozen $(2).def --pin-order $$@
+
+$(1)/spx.macro_power.csv: $(6)/report.json $(6)/power/instances.tsv signoff/spx.limits.toml \
+	$$(call hash,$(2).def scripts/views_check.py)
+	@mkdir -p $(1)
+	$(VIEWS_CHECK) power --report $(6)/report.json --instances $(6)/power/instances.tsv \
+		--limits signoff/spx.limits.toml --def $(2).def $$@
+
+# Readback sessions: the block as a macro of a top level, the netlist with each corner's parasitics and
+# the functional constraints, and the netlist with the typical parasitics and the shift constraints
+$(1)/readback/wrapper.v: $(1)/spx.v $$(call hash,scripts/views_check.py)
+	@mkdir -p $(1)/readback
+	$(VIEWS_CHECK) wrapper $$< $$@
+
+$(1)/readback/macro.txt: $(1)/spx.lef $(foreach corner,$(VIEWS_CORNERS),$(1)/spx_$(corner).lib) \
+	$(1)/readback/wrapper.v $$(call hash,$(4) $(READBACK_SCRIPTS)) $(5)
+	@echo "views: readback of the abstract and the timing models"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_READBACK=macro \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/readback.macro.log,flow/scripts/views_readback.tcl) > /dev/null 2>&1,$(1)/logs/readback.macro.log)
+
+$(foreach corner,$(VIEWS_CORNERS),$(1)/readback/netlist.$(corner).txt): $(1)/readback/netlist.%.txt: $(1)/spx.v \
+	$(1)/spx.%.spef $(1)/spx.func.sdc $$(call hash,$(4) $(READBACK_SCRIPTS)) $(5)
+	@mkdir -p $(1)/readback
+	@echo "views: readback of the netlist, parasitics and constraints at $$*"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_READBACK=netlist.$$* \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/readback.netlist.$$*.log,flow/scripts/views_readback.tcl) > /dev/null 2>&1,$(1)/logs/readback.netlist.$$*.log)
+
+$(1)/readback/shift.txt: $(1)/spx.v $(1)/spx.tt_025C_1v80.spef $(1)/spx.shift.sdc $$(call hash,$(4) $(READBACK_SCRIPTS)) $(5)
+	@mkdir -p $(1)/readback
+	@echo "views: readback of the netlist and the shift constraints"
+	@$$(call run_logged,$(3) VIEWS_OUT=$(1) VIEWS_READBACK=shift \
+		$$(call pnr_command,$(VIEWS_THREADS),$(1)/logs/readback.shift.log,flow/scripts/views_readback.tcl) > /dev/null 2>&1,$(1)/logs/readback.shift.log)
+
+# Judge the readback
+$(1)/readback.txt: $(1)/readback/macro.txt $(foreach corner,$(VIEWS_CORNERS),$(1)/readback/netlist.$(corner).txt) \
+	$(1)/readback/shift.txt $(1)/spx.pins.csv $(1)/spx.gds $(1)/spx.macro_power.csv $(1)/spx.model.sdc \
+	$$(call hash,$(2).def $(READBACK_SCRIPTS) $(SIGNOFF_CONFIG))
+	@$(VIEWS_CHECK) check --views $(1) --def $(2).def --gds-source $(2).gds --config $(SIGNOFF_CONFIG) \
+		--unannotated $(VIEWS_UNANNOTATED) > $(1)/logs/readback.log 2>&1 || { cat $(1)/logs/readback.log; exit 1; }
+	@cp $(1)/logs/readback.log $$@
+	@cat $$@
+endef
+
+$(eval $(call views_rules,$(VIEWS_FROZEN_OUT),$(BUILD)/6_final,$(FLOW_ENV),$(FLOW_TCL),$(VIEW_FILES),$(VIEWS_SIGNOFF)))
+$(eval $(call views_rules,$(VIEWS_ECO_OUT),$(ECO_BUILD)/7_eco,$(ECO_ENV),$(ECO_TCL),$(VIEW_FILES) $(KIT_FILES),$(VIEWS_ECO_SIGNOFF)))
+
+views-frozen: $(VIEWS_FROZEN_OUT)/readback.txt
+views-eco: $(VIEWS_ECO_OUT)/readback.txt
+
+# The readback must fail on a slow-corner model with one pin taken out
+PLANTED := $(VIEWS_FROZEN_OUT)/planted
+views-readback-bad: $(VIEWS_FROZEN_OUT)/readback.txt
+	@rm -rf $(PLANTED)
+	@mkdir -p $(PLANTED)/readback $(PLANTED)/logs
+	@cd $(PLANTED) && for view in ../spx.* ../spx_*.lib; do ln -s $$view .; done
+	@cd $(PLANTED)/readback && for facts in ../../readback/netlist.*.txt ../../readback/shift.txt ../../readback/wrapper.v; do \
+		ln -s $$facts .; done
+	@rm $(PLANTED)/spx_ss_100C_1v60.lib
+	$(VIEWS_CHECK) plant-pin $(VIEWS_FROZEN_OUT)/spx_ss_100C_1v60.lib '$(VIEWS_PLANT_PIN)' $(PLANTED)/spx_ss_100C_1v60.lib
+	@$(call run_logged,$(FLOW_ENV) VIEWS_OUT=$(PLANTED) VIEWS_READBACK=macro \
+		$(call pnr_command,$(VIEWS_THREADS),$(PLANTED)/logs/readback.macro.log,flow/scripts/views_readback.tcl) > /dev/null 2>&1,$(PLANTED)/logs/readback.macro.log)
+	@if $(VIEWS_CHECK) check --views $(PLANTED) --def $(BUILD)/6_final.def --gds-source $(BUILD)/6_final.gds \
+		--config $(SIGNOFF_CONFIG) --unannotated $(VIEWS_UNANNOTATED) > $(PLANTED)/logs/readback.log 2>&1; then \
+		echo "views-readback-bad: the readback passed a model without $(VIEWS_PLANT_PIN)"; exit 1; \
+	elif grep -F -A1 "FAIL spx_ss_100C_1v60.lib pins" $(PLANTED)/logs/readback.log | grep -F "$(VIEWS_PLANT_PIN)"; then \
+		grep "^views_check: .* failed" $(PLANTED)/logs/readback.log; \
+		echo "views-readback-bad: the readback failed as it should"; \
+	else \
+		tail -n 5 $(PLANTED)/logs/readback.log; echo "views-readback-bad: the readback failed for another reason"; exit 1; \
+	fi
