@@ -137,3 +137,81 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
      - Pairing by arrival. The read position is taken from the reference count at each observation,
        so a drop moves no later pairing.
      - ``rates`` run, pairing after a dropped observation, a dropped reference and a reset ending between the two valids
+
+ECO plan review
+---------------
+
+The kit-update ECO plan (run record *Kit-update ECO*) was reviewed against the specification and the
+plan after the first ECO run, by a reader who had no part in it, working failing cases on the frozen
+and ECO layouts and their sign-off reports. Rows E1 to E6 need a change. Rows E7 to E9 are notes, and
+their fix is recorded or left open as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first ECO run's sign-off had no row in the record, and the ECO's own faults had not run
+       through the sign-off.
+     - Serious
+     - The ECO variant is recorded with ``--record`` and signed off with its faults.
+     - ``make signoff`` (``SIGNOFF PASS spx-eco``, faults check, three ECO faults)
+   * - E2
+     - Hold was repaired on placement estimates, whose clock error (about 0.07 ns) exceeds the 0.05 ns
+       margin. The drive-2 port buffers took 0.05 ns from a register-interface path, and sign-off hold at
+       ff came to +0.099 ns, under the frozen flow's 0.1 ns pad.
+     - Moderate
+     - Repair reads the frozen layout's parasitics, extracted with the updated rules, and holds 0.1 ns
+       at ff.
+     - ``make eco`` (55 hold buffers), ECO sign-off hold at ff
+   * - E3
+     - The frozen check kept pins, pin order and outline only, so a changed clock tree would pass.
+     - Moderate
+     - ``clock_tree`` is kept as well. The own macro check covers macro names, masters, places and
+       orientations.
+     - ECO sign-off ``frozen`` check; ``make eco-macros-check`` and its fault
+   * - E4
+     - The 140 antenna load cells (buf_1) became buf_2, whose input has 19% less gate area, and the
+       ECO ran no antenna repair with the frozen flow's margin of its own.
+     - Moderate
+     - Antenna loads take clkbuf_2 (0.213 um² against 0.1965), and the rerouted nets get diode repair
+       at the frozen flow's ratio margin before detailed routing.
+     - ``make eco`` (``check_antennas`` 0 nets, stage stops otherwise); sign-off ``antenna`` check
+   * - E5
+     - The ECO stage only logged DRC markers, antenna violations and skipped banned masters, so a
+       faulty layout could still be written.
+     - Moderate
+     - The stage stops on any DRC marker, antenna violation, banned master without a replacement or
+       banned cell left at the end.
+     - ``make eco``; ``make eco-banned-check`` and its fault
+   * - E6
+     - The first run record left out 42 antenna diodes and 18 repair buffers among the added cells,
+       3 port buffers made delay cells and 230 nets rerouted with no changed cell on them.
+     - Minor
+     - The record gives the sign-off's ``frozen`` figures of the current run and names these sources.
+     - Run record *Kit-update ECO*
+   * - E7
+     - The frozen layout is whatever the main flow last built, so a rebuilt base silently moves the
+       ECO's start.
+     - Note
+     - Intended: the ECO is run again on a changed base, and make redoes it when the frozen DEF's
+       content changes. The run record names the commit of the frozen layout.
+     - ``make eco`` dependencies
+   * - E8
+     - The cell list check of the kit update fails only on a missing banned cell, so an allowed cell
+       added to the list would pass.
+     - Note
+     - Open. The list is fixed in the generator and equals the derived set today.
+     - ``make kit-update-check`` (one direction only)
+   * - E9
+     - Legalization has no bound on displacement, and a rerouted net (``_33690_``) detoured to 125 um,
+       loading its a31oi_1 driver to 36.7 of 40.3 fF at ss.
+     - Note
+     - Open. Moves are at most 8.2 um in the first run, and the sign-off's ``electrical`` check holds
+       every limit.
+     - ECO sign-off ``electrical`` check
