@@ -25,17 +25,17 @@ spx-eco,bench_cycles_per_spectrum,4096
 spx-eco,bench_lms_update_cycles,2
 spx-eco,bench_residual_latency_max_cycles,6
 spx-eco,bench_residual_latency_min_cycles,6
-spx-eco,cell_area_um2,430275
+spx-eco,cell_area_um2,430434
 spx-eco,core_area_um2,4.56636e+06
 spx-eco,die_area_um2,4.66311e+06
 spx-eco,excepted_endpoints,12
 spx-eco,exceptions,6
-spx-eco,hold_slack_ns,0.099045
+spx-eco,hold_slack_ns,0.139717
 spx-eco,max_delays_ns,12.82
 spx-eco,period_ns,12.82
-spx-eco,power_mw,100.89
+spx-eco,power_mw,100.91
 spx-eco,residual_latency_spread,0
-spx-eco,setup_slack_ns,0.820223
+spx-eco,setup_slack_ns,0.827037
 spx-eco,synth_cells,37652
 spx-eco,timed_endpoints,26490
-spx-eco,wire_length_um,2.46551e+06
+spx-eco,wire_length_um,2.46587e+06
