@@ -107,28 +107,60 @@ The plan follows from the impact:
 * Every net on a changed, moved or new cell loses its detailed wires and is routed again from an
   incremental global route, then checked for antennas and DRC, and the rows are filled.
 
-ECO run
--------
+ECO runs
+--------
 
-``make eco`` ran the plan on the closure layout.
+``make eco`` ran the plan on the closure layout (commit 82f79fc).
 
 .. code-block:: text
 
    flow: eco: 1466 x sky130_fd_sc_hd__inv_1 -> sky130_fd_sc_hd__inv_2
    flow: eco: 23 x sky130_fd_sc_hd__clkinv_1 -> sky130_fd_sc_hd__clkinv_2
-   flow: eco: 509 x sky130_fd_sc_hd__buf_1 -> sky130_fd_sc_hd__buf_2
+   flow: eco: 369 x sky130_fd_sc_hd__buf_1 -> sky130_fd_sc_hd__buf_2
+   flow: eco: 140 x sky130_fd_sc_hd__buf_1 -> sky130_fd_sc_hd__clkbuf_2
    flow: eco: 175 x sky130_fd_sc_hd__clkbuf_1 -> sky130_fd_sc_hd__clkbuf_2
    flow: eco: 2 x sky130_fd_sc_hd__xnor3_1 -> sky130_fd_sc_hd__xor2_1 + sky130_fd_sc_hd__xnor2_1
-   flow: hold repair to a margin of 0.05 ns
-   [INFO RSZ-0032] Inserted 20 hold buffers.
-   flow: eco: 4131 nets to reroute
+   flow: hold repair to a margin of 0.10 ns
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   flow: eco: 4162 nets to reroute
+   [INFO ANT-0002] Found 0 net violations.
    flow: routing: 0 violations in build/spx-eco/reports/7_eco.final_drc.rpt
+   flow: eco: no banned cell remains
 
-After the swaps, hold at ff read +0.021 ns on placement estimates, so the hold repair was needed. The
-sign-off's ``frozen`` check counts 58 cells added, 2 removed, 2,173 resized and 228 moved, and 4,212
-nets rerouted. Outline, pin shapes and pin order are unchanged, and ``make eco-macros-check`` finds every
-macro's name, master, place and orientation equal to the frozen layout's. ``make eco-banned-check``
-finds no banned instance.
+The first run (commit 03b5bc5) repaired hold on placement estimates to 0.05 ns and signed off with
+hold at ff of +0.099 ns. A review of the plan (*Burford-SPX design review*, rows E1 to E9) found that
+the estimates' clock error exceeds that margin and that the drive-2 port buffers took about 0.05 ns from
+a register-interface hold path. The second run (commit d00f1ad) repairs on the frozen layout's
+parasitics, extracted with the updated rules, to the frozen flow's 0.1 ns, gives the 140 antenna load
+cells clkbuf_2 so that their gate area does not shrink, repairs antennas on the rerouted nets, and stops
+on any DRC, antenna or banned-cell fault. The sign-off's ``frozen`` check now keeps the clock tree too.
+
+.. list-table:: The two ECO runs
+   :header-rows: 1
+
+   * - Figure
+     - First run, 03b5bc5
+     - Second run, d00f1ad (kept)
+   * - Hold buffers added by repair
+     - 20
+     - 55
+   * - Cells added / removed / resized / moved (``frozen``)
+     - 58 / 2 / 2,173 / 228
+     - 133 / 2 / 2,173 / 228
+   * - Nets rerouted (``frozen``)
+     - 4,212
+     - 4,510
+   * - Setup slack at ss
+     - +0.820 ns
+     - +0.827 ns
+   * - Hold slack at ff
+     - +0.099 ns
+     - +0.140 ns
+
+Added cells are hold and repair buffers, antenna diodes and repeaters, and the four halves of the split
+xnor3 cells; ``repair_design`` also buffers a few long reset nets. Outline, pin shapes, pin order and the
+clock tree are unchanged, and ``make eco-macros-check`` finds every macro's name, master, place and
+orientation equal to the frozen layout's. ``make eco-banned-check`` finds no banned instance.
 
 .. list-table:: Sign-off before and after the ECO, both under the locked limits
    :header-rows: 1
@@ -136,27 +168,33 @@ finds no banned instance.
    * - Figure
      - Frozen, installed kit
      - ECO, updated kit
+   * - Verdict
+     - SIGNOFF PASS spx-base, 30 passed
+     - SIGNOFF PASS spx-eco, 31 passed
    * - Setup slack at ss / tt / ff
      - +1.010 / +3.809 / +4.728 ns
-     - +0.820 / +3.699 / +4.656 ns
+     - +0.827 / +3.616 / +4.601 ns
    * - Hold slack at ss / tt / ff
      - +0.519 / +0.240 / +0.125 ns
-     - +0.439 / +0.195 / +0.099 ns
+     - +0.541 / +0.255 / +0.140 ns
    * - Clock latency (``reg_clk`` at ss)
      - 2.660 ns
      - 2.745 ns
    * - Clock skew / port skew
      - 0.293 / 0.186 ns
-     - 0.317 / 0.182 ns
+     - 0.318 / 0.183 ns
    * - Clock power / total power on the workload
      - 6.93 / 99.40 mW
-     - 7.23 / 100.89 mW
+     - 7.23 / 100.91 mW
    * - IR drop
      - 0.375%
-     - 0.379%
+     - 0.381%
    * - Utilization
      - 45.85%
-     - 45.88%
+     - 45.89%
    * - Banned instances
      - 2,175
      - 0
+
+Clock skew after the ECO is 0.318 ns, above the 0.3 ns that the plan expects of the tree, because the
+met3 and met4 capacitance slows the longer branches more. No limit binds it, and the clocks check passes.
