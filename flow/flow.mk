@@ -12,6 +12,7 @@ PLACE_THREADS ?= 8
 # Kit views
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/sky130hd/lef
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
