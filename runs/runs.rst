@@ -65,7 +65,7 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 0
      - 45.85%
    * - `Kit-update ECO`_ on the closure layout, updated kit
-     - 82f79fc
+     - 03b5bc5
      - GDS, full sign-off in both modes
      - +0.820
      - 0
@@ -73,6 +73,15 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 0
      - 0
      - 45.88%
+   * - `Kit-update ECO`_, repaired on extracted parasitics
+     - d00f1ad
+     - GDS, full sign-off in both modes
+     - +0.827
+     - 0
+     - +0.140 (ff)
+     - 0
+     - 0
+     - 45.89%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
