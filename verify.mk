@@ -40,11 +40,7 @@ four-state:
 four-state-bad:
 	bash scripts/four_state.sh --fault zero-fill
 
-# Scan shift through the chains of the ECO netlist
-.PHONY: scan-sim-eco own-checks
-scan-sim-eco: $(ECO_BUILD)/7_eco.v
-	SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_OUT=build/dft/scan-eco bash scripts/scan_shift.sh
-
+.PHONY: own-checks
 # Own checks of both layouts, which sign-off runs beside its own
 OWN_CHECKS := scan-sim scan-sim-eco four-state check-floorplan-final unit-sizes kit-update-check power-sources-check \
 	eco-banned-check eco-macros-check twiddle-check

@@ -81,6 +81,11 @@ eco-macros-check-bad: $(FROZEN_DEF)
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_macros_frozen.py --frozen $(FROZEN_DEF) --plant-move $(ECO_CHECKS)/moved_macro.def
 
+# Scan shift through the chains of the ECO netlist
+.PHONY: scan-sim-eco
+scan-sim-eco: $(ECO_BUILD)/7_eco.v
+	SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_OUT=build/dft/scan-eco bash scripts/scan_shift.sh
+
 eco-checks: eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad
 
 # Whole sign-off of the ECO layout
