@@ -71,21 +71,25 @@ model has setup, hold and clock-to-output arcs to both clocks. It does not compa
 values with flat timing of the routed netlist, and there are no models for the ``shift`` mode, so scan
 cannot be timed from these views.
 
-.. list-table:: Figures read from the frozen layout's models at a top level (0.1 ns input transition, 20 fF load)
+.. list-table:: Figures read from the models at a top level (0.1 ns input transition, 20 fF load, release build)
    :header-rows: 1
 
    * - Corner
-     - Clock-to-output
-     - Largest hold needed at an input
+     - Clock-to-output, frozen
+     - Clock-to-output, ECO
+     - Largest hold needed at an input (``s_axil_bready``), frozen / ECO
    * - ss_100C_1v60
      - 3.63 to 6.83 ns
-     - 1.89 ns (``s_axil_bready``)
+     - 3.62 to 6.59 ns
+     - 1.89 / 1.95 ns
    * - tt_025C_1v80
      - 1.93 to 3.61 ns
-     - 1.06 ns
+     - 1.96 to 3.48 ns
+     - 1.06 / 1.10 ns
    * - ff_n40C_1v95
      - 1.28 to 2.31 ns
-     - 0.72 ns
+     - 1.30 to 2.24 ns
+     - 0.72 / 0.74 ns
 
 The figures include the block's clock tree, because the clocks propagate from the ports.
 

@@ -11,14 +11,21 @@ SRAM macros, with an AXI4-Lite register slave on a divided clock.
 
 ## Status
 
-Release 1.0 (commit named in the release note below). RTL freeze: the RTL is frozen at commit ad70dec
+**Release 1.0 is commit 59e212e.** From a clean checkout of that commit, with the locked limits
+beside it, an empty build folder and an empty HOME, `make signoff SIGNOFF_DEFS=--release` rebuilt both
+layouts from the RTL in about 65 minutes and ended `SIGNOFF PASS spx-base: 31 passed` and `SIGNOFF
+PASS spx-eco: 32 passed` under the release bars (lock compared, record within 2%, every fault planted,
+those marked for release included), and every own check passed. `make views` then built and read back
+the views of both layouts (36 of 36 checks each). Later commits change documents only.
+
+RTL freeze: the RTL is frozen at commit ad70dec
 (`TAPS` = 11). A later RTL change needs a reason from a report, a review or a failing test, written in
 its commit.
 
 Two routed layouts are handed over. The **frozen layout** on the installed kit is **signed off**:
-`SIGNOFF PASS spx-base: 30 passed` ([closure record](runs/closure.rst)). The **ECO layout** takes the
+`SIGNOFF PASS spx-base` ([closure record](runs/closure.rst)). The **ECO layout** takes the
 kit update (met1 to met4 capacitance +12%, banned cells) on the frozen layout and is **signed off**:
-`SIGNOFF PASS spx-eco: 31 passed` ([ECO record](runs/kit_update_eco.rst)). Both runs read the layouts
+`SIGNOFF PASS spx-eco` ([ECO record](runs/kit_update_eco.rst)). Both runs read the layouts
 built at commit d00f1ad (frozen layout unchanged since 82f79fc), both modes, `func` and `shift`, at the
 ss, tt and ff corners with extracted parasitics, and are recorded in `runs/signoff.csv`. The SRAMs have
 typical-only views, so their timing and power figures are estimates.
