@@ -16,7 +16,10 @@ beside it, an empty build folder and an empty HOME, `make signoff SIGNOFF_DEFS=-
 layouts from the RTL in about 65 minutes and ended `SIGNOFF PASS spx-base: 31 passed` and `SIGNOFF
 PASS spx-eco: 32 passed` under the release bars (lock compared, record within 2%, every fault planted,
 those marked for release included), and every own check passed. `make views` then built and read back
-the views of both layouts (36 of 36 checks each). Later commits change documents only.
+the views of both layouts (36 of 36 checks each). The checkout was first laid at 47eee93, whose
+`make signoff` signed off the frozen layout and then stopped on a misplaced ECO scan target; 59e212e
+moves only that target, and make kept the frozen layout's results, whose inputs were unchanged, and
+built and signed off the rest. Later commits change documents only.
 
 RTL freeze: the RTL is frozen at commit ad70dec
 (`TAPS` = 11). A later RTL change needs a reason from a report, a review or a failing test, written in
