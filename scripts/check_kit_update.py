@@ -210,14 +210,21 @@ def check_banned(path, kit):
     if len(set(listed)) != len(listed):
         problems.append(Problem(name, 0, "duplicate", "a master is listed twice"))
 
-    expected = {cell for cell in masters
-                if re.search(r"__(xor3|xnor3)_\d+$", cell) or "__dlygate" in cell
-                or (cell in buffers and cell.endswith("_1"))}
-    expected.discard(ALLOWED_DELAY)
-    for cell in sorted(expected - set(listed)):
-        problems.append(Problem(name, 0, "banned", f"misses {cell}"))
-    for cell in sorted((set(listed) & masters) - expected):
-        problems.append(Problem(name, 0, "extra", f"bans {cell}, which is of no banned kind"))
+    # Compare both ways with the kinds that the specification bans (section Kit update)
+    # dlygate4sd3_1 is also a drive-1 buffer by its function, and the named exception wins.
+    expected = {}
+    for cell in masters - {ALLOWED_DELAY}:
+        if re.search(r"__(xor3|xnor3)_\d+$", cell):
+            expected[cell] = "an xor3 or xnor3 cell"
+        elif "__dlygate" in cell:
+            expected[cell] = "a dlygate delay cell other than dlygate4sd3"
+        elif cell in buffers and cell.endswith("_1"):
+            expected[cell] = "a drive-1 buffer or inverter"
+    for cell in sorted(set(expected) - set(listed)):
+        problems.append(Problem(name, 0, "banned", f"misses {cell}, {expected[cell]}"))
+    for cell in sorted((set(listed) & masters) - set(expected)):
+        reason = "the delay cell that stays allowed" if cell == ALLOWED_DELAY else "which is of no banned kind"
+        problems.append(Problem(name, 0, "extra", f"bans {cell}, {reason}"))
     return problems, len(listed)
 
 
@@ -261,8 +268,8 @@ def check(folder, kit, quiet=False):
     banned = folder / BANNED_FILE
     if banned.is_file():
         found, count = check_banned(banned, kit)
-        report(BANNED_FILE, found, f"{count} masters, the kit's xor3, xnor3, dlygate and drive-1 "
-                                   "buffer and inverter cells")
+        report(BANNED_FILE, found, f"{count} masters, exactly the kit's xor3, xnor3, dlygate but "
+                                   "dlygate4sd3 and drive-1 buffer and inverter cells")
     else:
         report(BANNED_FILE, [Problem(BANNED_FILE, 0, "missing", "not written")], "missing")
     return problems
@@ -320,8 +327,14 @@ def plant_banned(folder, kit):
     return BANNED_FILE, 0, "banned", f"{cell} taken off the banned list"
 
 
+def plant_extra(folder, kit):
+    lines = read(folder / BANNED_FILE) + [ALLOWED_DELAY + "\n"]
+    write(folder / BANNED_FILE, lines)
+    return BANNED_FILE, 0, "extra", f"{ALLOWED_DELAY} added to the banned list"
+
+
 PLANTS = {"ratio": plant_ratio, "changed": plant_changed, "unscaled": plant_unscaled,
-          "missing": plant_missing, "banned": plant_banned}
+          "missing": plant_missing, "banned": plant_banned, "extra": plant_extra}
 
 
 def run_plants(kit_folder, scratch, kit):
