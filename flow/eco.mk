@@ -54,7 +54,8 @@ ECO_DEF ?= $(ECO_BUILD)/7_eco.def
 ECO_CHECKS ?= $(ECO_BUILD)/checks
 BANNED_CELLS = python3 scripts/banned_cells.py --banned $(KIT_BUILD)/banned_cells.txt
 
-.PHONY: banned-frozen eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad eco-checks
+.PHONY: banned-frozen eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad eco-moves-check \
+	eco-moves-check-bad eco-checks
 
 # Banned cells in the frozen layout, by master and by unit
 banned-frozen: $(KIT_FILES) $(FROZEN_DEF)
@@ -81,12 +82,27 @@ eco-macros-check-bad: $(FROZEN_DEF)
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_macros_frozen.py --frozen $(FROZEN_DEF) --plant-move $(ECO_CHECKS)/moved_macro.def
 
+# Every cell of the ECO layout within the bound of its frozen place
+CHECK_MOVES = python3 scripts/check_eco_moves.py --settings $(FLOW_BLOCK_DIR)/eco.tcl --frozen $(FROZEN_DEF)
+eco-moves-check: $(ECO_BUILD)/7_eco.def $(FROZEN_DEF)
+	$(CHECK_MOVES) --eco $(ECO_DEF)
+
+# The same check must fail on a copy with one cell moved 60 um
+eco-moves-check-bad: $(ECO_BUILD)/7_eco.def $(FROZEN_DEF)
+	@mkdir -p $(ECO_CHECKS)
+	cp $(ECO_DEF) $(ECO_CHECKS)/moved_cell.def
+	python3 tests/faults/move_cell.py $(ECO_CHECKS)/moved_cell.def 60
+	@if $(CHECK_MOVES) --eco $(ECO_CHECKS)/moved_cell.def > $(ECO_CHECKS)/moves_bad.log 2>&1; then \
+		echo "eco-moves-check-bad: the check passed a layout with a cell moved 60 um"; exit 1; fi
+	grep "FAIL move above the bound" $(ECO_CHECKS)/moves_bad.log
+
 # Scan shift through the chains of the ECO netlist
 .PHONY: scan-sim-eco
 scan-sim-eco: $(ECO_BUILD)/7_eco.v
 	SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_OUT=build/dft/scan-eco bash scripts/scan_shift.sh
 
-eco-checks: eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad
+eco-checks: eco-banned-check eco-banned-check-bad eco-macros-check eco-macros-check-bad eco-moves-check \
+	eco-moves-check-bad
 
 # Whole sign-off of the ECO layout
 ECO_SIGNOFF_OUT ?= build/signoff/eco

@@ -51,5 +51,26 @@ needs = ["$build/6_final.def", "$eco_build/7_eco.def"]
 [[fault]]
 name = "kit_rc_unscaled"
 build = "python3 tests/faults/edit_text.py $kit_build/setRC.tcl 1.5258096E-04 1.36233E-04"
-command = "python3 scripts/check_kit_update.py --flow-home /opt/orfs/flow --pdk-root /opt/pdk --kit $kit_build"
+command = "python3 scripts/check_kit_update.py --flow-home $FLOW_HOME --pdk-root $PDK_ROOT --kit $kit_build"
 says = "not scaled"
+
+[[fault]]
+name = "banned_list_missing_cell"
+build = "python3 tests/faults/edit_list.py $kit_build/banned_cells.txt drop sky130_fd_sc_hd__dlygate4sd1_1"
+command = "python3 scripts/check_kit_update.py --flow-home $FLOW_HOME --pdk-root $PDK_ROOT --kit $kit_build"
+says = "misses sky130_fd_sc_hd__dlygate4sd1_1"
+needs = ["$kit_build/banned_cells.txt"]
+
+[[fault]]
+name = "banned_list_extra_cell"
+build = "python3 tests/faults/edit_list.py $kit_build/banned_cells.txt add sky130_fd_sc_hd__inv_2"
+command = "python3 scripts/check_kit_update.py --flow-home $FLOW_HOME --pdk-root $PDK_ROOT --kit $kit_build"
+says = "bans sky130_fd_sc_hd__inv_2"
+needs = ["$kit_build/banned_cells.txt"]
+
+[[fault]]
+name = "eco_cell_moved_past_bound"
+build = "python3 tests/faults/move_cell.py $eco_build/7_eco.def 60"
+command = "python3 scripts/check_eco_moves.py --frozen $build/6_final.def --eco $eco_build/7_eco.def"
+says = "FAIL move above the bound"
+needs = ["$build/6_final.def", "$eco_build/7_eco.def"]

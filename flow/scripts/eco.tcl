@@ -198,6 +198,54 @@ set markers [count_markers $drc_report]
 log_step "routing: $markers violations in $drc_report"
 if {$markers} { error "the ECO's route leaves $markers DRC violations" }
 
+# Measure every cell's move from its frozen place
+# FLOW_ECO_MOVE_BOUND can only tighten the bound, so that a stop can be shown without editing the setting.
+if {[info exists env(FLOW_ECO_MOVE_BOUND)]} {
+  set eco_move_bound [expr {min($eco_move_bound, $env(FLOW_ECO_MOVE_BOUND))}]
+}
+set units [expr {double([[block] getDbUnitsPerMicron])}]
+set moves {}
+set compared 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen_places $name]} continue
+  incr compared
+  lassign [dict get $frozen_places $name] frozen_x frozen_y
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $frozen_x) + abs($y - $frozen_y)) / $units}]
+  if {$distance > 0} {
+    lappend moves [list $distance $name [[$inst getMaster] getName] \
+      [format "(%.3f, %.3f)" [expr {$frozen_x / $units}] [expr {$frozen_y / $units}]] \
+      [format "(%.3f, %.3f)" [expr {$x / $units}] [expr {$y / $units}]]]
+  }
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set largest 0.0
+set summary [format "no cell moved, bound %.3f um" $eco_move_bound]
+if {[llength $moves]} {
+  lassign [lindex $moves 0] largest name master from to
+  set summary [format "largest move %s (%s) from %s to %s, %.3f um; %d cells moved, bound %.3f um" \
+    $name $master $from $to $largest [llength $moves] $eco_move_bound]
+}
+
+# Write the moves, largest first
+set moves_report [file join $reports 7_eco.moves.rpt]
+set stream [open $moves_report w]
+puts $stream "cells in both layouts  $compared"
+puts $stream "cells moved            [llength $moves]"
+puts $stream [format "bound                  %.3f um" $eco_move_bound]
+puts $stream $summary
+puts $stream ""
+puts $stream [format "%-10s %-40s %-34s %-24s %s" um cell master from to]
+foreach move $moves {
+  puts $stream [format "%-10.3f %-40s %-34s %-24s %s" {*}$move]
+}
+close $stream
+log_step "eco: $summary"
+if {$largest > $eco_move_bound} {
+  error [format "%s moved %.3f um, above the bound of %.3f um (%s)" $name $largest $eco_move_bound $moves_report]
+}
+
 # Stop on a banned cell left anywhere
 set left {}
 foreach inst [[block] getInsts] {

@@ -52,3 +52,8 @@ set frozen_parasitics [dict create \
   fast $env(FLOW_IMPACT)/reports/6_final.func.fast.spef]
 set eco_setup_margin 0.0
 set eco_hold_margin 0.10
+
+# Displacement
+# A cell may end at most 15 um (Manhattan) from its frozen place. That adds at most about 3.4 fF to each
+# of its nets, and the first ECO run moved no cell more than 8.2 um.
+set eco_move_bound 15.0
