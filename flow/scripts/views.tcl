@@ -72,14 +72,30 @@ switch $step {
   }
 
   corner {
+    # Model one mode at one corner, with no other corner loaded
     set corner $env(VIEWS_CORNER)
+    set mode $env(VIEWS_MODE)
     read_corner $corner
-    extract_corner $corner [file join $out spx.$corner.spef]
+    set spef [file join $out spx.$corner.spef]
+    if {$mode eq "func"} {
+      extract_corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+    set name [expr {$mode eq "func" ? "spx_$corner" : "spx_${mode}_$corner"}]
+
+    # Record the libraries that the model is written from
+    set facts [open [file join $work $name.libraries.txt] w]
+    foreach library [get_libs *] {
+      puts $facts "library\t[get_name $library]\t[get_property $library filename]"
+    }
+    puts $facts "done\t$name.libraries"
+    close $facts
 
     # Model the block from constraints without port drivers
-    read_clean_sdc [file join $out spx.model.sdc]
-    write_timing_model -library_name spx_$corner -cell_name spx [file join $out spx_$corner.lib]
-    log_step "views: timing model and parasitics at $corner"
+    read_clean_sdc [file join $out spx.$mode.model.sdc]
+    write_timing_model -library_name $name -cell_name spx [file join $work $name.lib]
+    log_step "views: $mode timing model at $corner"
   }
 
   default {

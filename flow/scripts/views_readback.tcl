@@ -31,20 +31,94 @@ proc logged {what command} {
   fact messages $what $count
 }
 
+# Timing model of a mode at a corner
+proc model_name {mode corner} {
+  if {$mode eq "func"} { return spx_$corner }
+  return spx_${mode}_$corner
+}
+
 # Objects found by a query that gives NULL for none
 proc count_found {objects} {
   if {$objects eq "NULL"} { return 0 }
   return [llength $objects]
 }
 
+# Clock periods of each mode, as its constraints give them
+set periods {func {core_clk 12.82 reg_clk 25.64} shift {core_clk 50.0 reg_clk 50.0}}
+
+# Drive the ports as a top level would, from ideal clock ports
+proc top_conditions {} {
+  set_propagated_clock [all_clocks]
+  set_input_transition 0.1 [all_inputs]
+  set_load 0.020 [all_outputs]
+  fact conditions "input transition 0.1 ns, output load 0.020 pF, clocks propagated from the ports"
+}
+
+# Record each port's setup, hold and clock-to-output against one clock at a time
+# Every port gets a zero budget on that clock alone, so that each path starts and ends on one edge and no
+# path between the clocks hides a worse one within a clock.
+proc record_port_timing {corner search} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk reg_clk}} { lappend inputs $port }
+  }
+  set outputs [all_outputs]
+  set previous ""
+  foreach clock {core_clk reg_clk} {
+    if {$previous ne ""} {
+      unset_input_delay -clock $previous $inputs
+      unset_output_delay -clock $previous $outputs
+    }
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    set period [get_property [get_clocks $clock] period]
+
+    foreach {delay kind} {max output_late min output_early} {
+      foreach end [find_timing_paths -path_delay $delay {*}$search -to $outputs -group_path_count 10000 \
+        -endpoint_path_count 1] {
+        if {![within_clock $end $clock]} continue
+        fact timing $corner $kind [get_full_name [get_property $end endpoint]] $clock \
+          [format %.4f [get_property $end arrival]]
+      }
+    }
+
+    foreach port $inputs {
+      foreach {delay kind} {max setup min hold} {
+        set worst ""
+        foreach end [find_timing_paths -from $port -path_delay $delay {*}$search -group_path_count 1 \
+          -endpoint_path_count 1] {
+          if {![within_clock $end $clock]} continue
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        if {$worst eq ""} continue
+        set needed [expr {$kind eq "setup" ? $period - $worst : -$worst}]
+        fact timing $corner $kind [get_full_name $port] $clock [format %.4f $needed]
+      }
+    }
+    set previous $clock
+  }
+}
+
+# Whether a path starts and ends on the clock
+proc within_clock {end clock} {
+  foreach side {startpoint_clock endpoint_clock} {
+    set found [get_property $end $side]
+    if {$found eq "" || [get_name $found] ne $clock} { return 0 }
+  }
+  return 1
+}
+
 switch -glob $step {
-  macro {
-    # Read the block as a top level would
+  macro.* {
+    # Read the block as a top level would, with one mode's models as the three corners
+    set mode [lindex [split $step .] 1]
     read_lef $tech_lef
     read_lef [file join $out spx.lef]
     define_corners {*}$corners
     foreach corner $corners {
-      logged spx_$corner.lib [list read_liberty -corner $corner [file join $out spx_$corner.lib]]
+      set name [model_name $mode $corner]
+      logged $name.lib [list read_liberty -corner $corner [file join $out $name.lib]]
     }
     read_verilog [file join $readback wrapper.v]
     logged link [list link_design spx_top]
@@ -56,63 +130,47 @@ switch -glob $step {
       fact lef_pin [$mterm getName] [$mterm getIoType] [$mterm getSigType]
     }
     foreach corner $corners {
-      foreach pin [get_lib_pins spx_$corner/spx/*] {
+      foreach pin [get_lib_pins [model_name $mode $corner]/spx/*] {
         fact lib_pin $corner [get_name $pin] [get_property $pin direction]
       }
     }
 
-    # Drive the block from ideal ports
-    # The block's clock pins are timed as propagated, so each model's clock tree delay is in its figures.
-    create_clock -name core_clk -period 12.82 [get_ports core_clk]
-    create_clock -name reg_clk -period 25.64 -waveform {0 12.82} [get_ports reg_clk]
-    set_propagated_clock [all_clocks]
-    set_input_transition 0.1 [all_inputs]
-    set_load 0.020 [all_outputs]
-    fact conditions "input transition 0.1 ns, output load 0.020 pF, clocks propagated from the ports"
-
-    # Give each port a zero budget on the clocks of its arcs, so that every path starts and ends on one edge
+    # Record the clocks of each port's arcs
     foreach port [get_ports *] {
       set name [get_full_name $port]
       if {$name in {core_clk reg_clk}} continue
-      set direction [get_property $port direction]
       set clocks {}
       foreach clock {core_clk reg_clk} {
         if {[count_found [get_timing_edges -from [get_pins u_spx/$clock] -to [get_pins u_spx/$name]]]} {
           lappend clocks $clock
         }
       }
-      fact arc_clocks $name $direction {*}$clocks
-      set add {}
-      foreach clock $clocks {
-        if {$direction eq "output"} {
-          set_output_delay 0 -clock $clock {*}$add $port
-        } else {
-          set_input_delay 0 -clock $clock {*}$add $port
-        }
-        set add -add_delay
-      }
+      fact arc_clocks $name [get_property $port direction] {*}$clocks
     }
 
-    # Record clock-to-output and the hold that each input needs, by corner
-    set macro_inputs [get_pins -of_objects [get_cells u_spx] -filter "direction == input"]
-    foreach corner $corners {
-      foreach delay {max min} {
-        foreach end [find_timing_paths -path_delay $delay -scenes $corner -to [all_outputs] \
-          -group_path_count 10000 -endpoint_path_count 4] {
-          set clock [get_name [get_property $end startpoint_clock]]
-          if {$clock ne [get_name [get_property $end endpoint_clock]]} continue
-          fact clock_to_output $corner $delay [get_full_name [get_property $end endpoint]] $clock \
-            [format %.4f [get_property $end arrival]]
-        }
-      }
-      foreach end [find_timing_paths -path_delay min -scenes $corner -to $macro_inputs \
-        -group_path_count 10000 -endpoint_path_count 4] {
-        set clock [get_name [get_property $end startpoint_clock]]
-        if {$clock ne [get_name [get_property $end endpoint_clock]]} continue
-        fact hold $corner [get_full_name [get_property $end endpoint]] $clock \
-          [format %.4f [expr {-[get_property $end slack]}]]
-      }
+    # Time the ports through the models
+    # The clock pins are timed as propagated, so each model's clock tree delay is in its figures.
+    dict for {clock period} [dict get $periods $mode] {
+      create_clock -name $clock -period $period [get_ports $clock]
     }
+    top_conditions
+    foreach corner $corners {
+      record_port_timing $corner [list -scenes $corner]
+    }
+  }
+
+  flat.* {
+    # Time the routed netlist with one corner's cells and parasitics, from the model's constraints
+    lassign [split $step .] - mode corner
+    read_physical_views
+    read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
+    foreach master $macro_masters { read_liberty [macro_view $master lib] }
+    logged spx.v [list read_verilog [file join $out spx.v]]
+    logged link [list link_design spx]
+    logged spx.$corner.spef [list read_spef [file join $out spx.$corner.spef]]
+    logged flat.$mode.sdc [list read_sdc [file join $readback flat.$mode.sdc]]
+    top_conditions
+    record_port_timing $corner {}
   }
 
   netlist.* {
