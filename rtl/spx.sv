@@ -161,6 +161,7 @@ module spx #(
   ) u_regs (
     .clk                (reg_clk),
     .rst_n              (reg_rst_sync_n),
+    .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
@@ -220,6 +221,7 @@ module spx #(
   spx_control u_control (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .obs_accept         (obs_accept),
     .slot_phase         (slot_phase),
     .reg_in_reset       (reg_in_reset),
@@ -268,6 +270,7 @@ module spx #(
   ) u_delay_buffer (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .ref_accept        (ref_accept),
     .ref_data          (ref_data),
     .obs_accept        (obs_accept),
@@ -356,6 +359,7 @@ module spx #(
   spx_residual_out u_residual_out (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .res_valid   (res_valid),
     .res_data    (res_data),
     .res_tready  (res_tready),
@@ -425,6 +429,7 @@ module spx #(
   spx_spur_out u_spur_out (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .report_valid   (report_valid),
     .report_count   (report_count),
     .report_exp     (report_exp),

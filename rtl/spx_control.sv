@@ -2,6 +2,7 @@
 module spx_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        obs_accept,
   output logic [7:0]  slot_phase,
@@ -98,12 +99,22 @@ module spx_control (
   assign drop_events = {ev_report_drop, ev_res_drop, ev_obs_drop, ev_ref_drop};
 
   for (genvar i = 0; i < 4; i++) begin : g_drop_count
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    // clock a counter only when it resets, clears or counts
+    spx_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (~rst_n | clear_counters | (drop_events[i] & drop_counts[i] != '1)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         drop_counts[i] <= '0;
       end else if (clear_counters) begin
         drop_counts[i] <= {15'd0, drop_events[i]};
-      end else if (drop_events[i] && drop_counts[i] != '1) begin
+      end else begin
         drop_counts[i] <= drop_counts[i] + 16'd1;
       end
     end

@@ -4,6 +4,7 @@ module spx_delay_buffer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ref_accept,
   input  logic [31:0] ref_data,
   input  logic        obs_accept,
@@ -196,21 +197,23 @@ module spx_delay_buffer #(
   assign ram_cs[1] = (ram_read | write_go) & ram_address[9];
 
   spx_sram_512x32 u_delay_ram0 (
-    .clk   (clk),
-    .cs    (ram_cs[0]),
-    .we    (write_go),
-    .addr  (ram_address[8:0]),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata0)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .cs      (ram_cs[0]),
+    .we      (write_go),
+    .addr    (ram_address[8:0]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata0)
   );
 
   spx_sram_512x32 u_delay_ram1 (
-    .clk   (clk),
-    .cs    (ram_cs[1]),
-    .we    (write_go),
-    .addr  (ram_address[8:0]),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata1)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .cs      (ram_cs[1]),
+    .we      (write_go),
+    .addr    (ram_address[8:0]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata1)
   );
 
   // select the read data and zero unwritten positions

@@ -467,6 +467,7 @@ module spx_fft (
 
   spx_sram_256x32 u_fft_ram0_0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[0][0]),
     .wr_addr (ram_wr_addr[0][0]),
     .wr_data (ram_wr_data[0][0]),
@@ -477,6 +478,7 @@ module spx_fft (
 
   spx_sram_256x32 u_fft_ram0_1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[0][1]),
     .wr_addr (ram_wr_addr[0][1]),
     .wr_data (ram_wr_data[0][1]),
@@ -487,6 +489,7 @@ module spx_fft (
 
   spx_sram_256x32 u_fft_ram1_0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[1][0]),
     .wr_addr (ram_wr_addr[1][0]),
     .wr_data (ram_wr_data[1][0]),
@@ -497,6 +500,7 @@ module spx_fft (
 
   spx_sram_256x32 u_fft_ram1_1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (ram_wr_en[1][1]),
     .wr_addr (ram_wr_addr[1][1]),
     .wr_data (ram_wr_data[1][1]),

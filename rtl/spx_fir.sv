@@ -51,10 +51,12 @@ module spx_fir #(
   logic [31:0]       sample [TAPS+1];
   logic              parity;
   logic              write_bank;
-  logic [Width-1:0]  bank_sum   [2][2];
-  logic [Width-1:0]  bank_carry [2][2];
+  logic [1:0][1:0][Width-1:0] bank_sum;
+  logic [1:0][1:0][Width-1:0] bank_carry;
   logic signed [31:0] product   [TAPS];
   logic              product_load;
+  logic              product_clk;
+  logic [1:0][1:0]   bank_clk;
   logic              sum_load;
   logic              sum_fresh;
   logic              sum_negate;
@@ -90,6 +92,13 @@ module spx_fir #(
   // multiply one real product per tap and cycle, t+4 to t+7
   assign product_load = |slot_phase[5:2];
 
+  spx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     logic signed [15:0] coef_operand;
     logic signed [15:0] sample_operand;
@@ -97,10 +106,8 @@ module spx_fir #(
     assign coef_operand   = (slot_phase[3] | slot_phase[5]) ? coef[32*k+16 +: 16] : coef[32*k +: 16];
     assign sample_operand = (slot_phase[3] | slot_phase[4]) ? sample[k][31:16] : sample[k][15:0];
 
-    always_ff @(posedge clk) begin
-      if (product_load) begin
-        product[k] <= coef_operand * sample_operand;
-      end
+    always_ff @(posedge product_clk) begin
+      product[k] <= coef_operand * sample_operand;
     end
   end
 
@@ -170,17 +177,25 @@ module spx_fir #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int part = 0; part < 2; part++) begin
+  // gate each bank word to the cycles that write it
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      spx_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (sum_load && write_bank == 1'(bank) && sum_part == 1'(part)),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk[bank][part])
+      );
+
+      always_ff @(posedge bank_clk[bank][part] or negedge rst_n) begin
+        if (!rst_n) begin
           bank_sum[bank][part]   <= '0;
           bank_carry[bank][part] <= '0;
+        end else begin
+          bank_sum[bank][part]   <= tree[Levels][0];
+          bank_carry[bank][part] <= tree[Levels][1];
         end
       end
-    end else if (sum_load) begin
-      bank_sum[write_bank][sum_part]   <= tree[Levels][0];
-      bank_carry[write_bank][sum_part] <= tree[Levels][1];
     end
   end
 

@@ -236,12 +236,13 @@ module spx_power (
                    !stage_valid[7] || ((33'(acc_aligned) + 33'(new_aligned)) < 33'h1_0000_0000));
 
   spx_sram_512x32 u_power_ram (
-    .clk   (clk),
-    .cs    (ram_cs),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .cs      (ram_cs),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (ram_rdata)
   );
 
   // Final values to the peak search

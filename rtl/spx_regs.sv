@@ -4,6 +4,7 @@ module spx_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // AXI4-Lite slave
   input  logic [11:0]  s_axil_awaddr,
@@ -243,10 +244,20 @@ module spx_regs #(
   // Keep start values only for the taps that are built
   for (genvar k = 0; k < 12; k++) begin : g_coef_start
     if (k < TAPS) begin : g_built
-      always_ff @(posedge clk) begin
+      logic start_clk;
+
+      // clock a start value only when it resets or is written
+      spx_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (~rst_n | (write_now & write_word == 10'h010 + 10'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
         if (!rst_n) begin
           coef_start[k] <= '0;
-        end else if (write_now && write_word == 10'h010 + 10'(k)) begin
+        end else begin
           coef_start[k] <= write_bits | (coef_start[k] & ~write_mask);
         end
       end

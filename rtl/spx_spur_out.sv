@@ -2,6 +2,7 @@
 module spx_spur_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         report_valid,
   input  logic [3:0]   report_count,
   input  logic [4:0]   report_exp,
@@ -35,6 +36,8 @@ module spx_spur_out (
   logic        load;
   logic        link_free;
   logic        advance;
+  logic        queue_clk;
+  logic        link_clk;
   logic [63:0] first_record;
   logic [63:0] next_record;
 
@@ -54,14 +57,23 @@ module spx_spur_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spur_valid <= 1'b0;
+    end else if (link_free) begin
+      spur_valid <= load | (pending != 3'd0);
+    end
+  end
+
+  spx_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
       spur_data <= '0;
     end else begin
-      if (link_free) begin
-        spur_valid <= load | (pending != 3'd0);
-      end
-      if (advance) begin
-        spur_data <= load ? first_record : next_record;
-      end
+      spur_data <= load ? first_record : next_record;
     end
   end
 
@@ -88,7 +100,15 @@ module spx_spur_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the queue only when it loads or moves
+  spx_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (load) begin
       for (int i = 0; i < QUEUE; i++) begin
         queue_power[i] <= report_power[32*(i+1) +: 32];
@@ -97,7 +117,7 @@ module spx_spur_out (
       held_count <= report_count;
       held_exp <= report_exp;
       held_seq <= report_seq;
-    end else if (advance) begin
+    end else begin
       for (int i = 0; i < QUEUE - 1; i++) begin
         queue_power[i] <= queue_power[i+1];
         queue_bin[i] <= queue_bin[i+1];

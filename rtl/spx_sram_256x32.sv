@@ -1,6 +1,7 @@
 // SRAM wrapper 256x32
 module spx_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -13,17 +14,35 @@ module spx_sram_256x32 (
   logic [31:0] macro_dout1;
   logic        read_issued;
   logic [31:0] read_data;
+  logic        write_clk;
+  logic        read_clk;
+
+  // Clock each port only in the cycles that use it
+  // The macro's clock pins draw the same power whether or not the port is selected.
+  spx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  spx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   // Write through port 0, read through port 1
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (~wr_en),
     .web0   (1'b0),
     .wmask0 (4'b1111),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (macro_dout0_unused),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (~rd_en),
     .addr1  (rd_addr),
     .dout1  (macro_dout1)

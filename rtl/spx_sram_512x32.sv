@@ -1,6 +1,7 @@
 // SRAM wrapper 512x32
 module spx_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        cs,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -12,10 +13,20 @@ module spx_sram_512x32 (
   logic [31:0] macro_dout_unused;
   logic        read_issued;
   logic [31:0] read_data;
+  logic        macro_clk;
+
+  // Clock the macro only in the cycles that access it
+  // The macro's clock pin draws the same power whether or not it is selected.
+  spx_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (cs),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   // Use port 0 and tie off port 1
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~cs),
     .web0   (~we),
     .wmask0 (4'b1111),
