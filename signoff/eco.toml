@@ -33,6 +33,11 @@ start = "$build/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 reason = "The kit update is not functional: the ECO swaps banned cells and repairs timing inside the frozen outline, so the top level keeps the block's outline, pin shapes and pin order, and the clock tree holds no banned cell and stays as built. Other cells and their wires may change."
 
+# Power on the sign-off workload, held since the power recovery of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 95.0
+
 # Faults for the ECO's own checks
 [[fault]]
 name = "banned_buffer_planted"

@@ -28,10 +28,12 @@ set ground_net vssd1
 
 # Floorplan
 # The outline is frozen at the areas measured at RTL freeze, 46% utilisation on a 2:1 core. The floorplan
-# recomputes the utilisation that the netlist would give and stops outside the band below.
+# recomputes the utilisation that the netlist would give and stops outside the band below. The band reaches
+# down to 45% because the clock gates added for power took the multiplexers out of about 600 flops, and the
+# outline stays as frozen.
 set core_box {10.12 10.88 3029.56 1523.20}
 set die_box {0 0 3039.68 1534.08}
-set utilisation_band {0.455 0.465}
+set utilisation_band {0.450 0.465}
 set cell_growth 1.10
 set site_name unithd
 set site_width 0.46
