@@ -239,6 +239,32 @@ def main():
                 for (net, driver, owner), count in heads.most_common(args.nets)]
         print(table("Nets that head the most repair buffers", ("Net", "Driver", "Unit", "Buffers", "mW"), rows))
 
+        # Repair buffers by what their head net carries: still nets, wide control nets and the rest
+        sinks = {}
+        for key in heads:
+            net, seen, stack = key[0], 0, [key[0]]
+            while stack:
+                for name, _ in loads.get(stack.pop(), []):
+                    if classes.get(name) == "Repair buffers (rebuffer*)":
+                        stack.append(netlist[name][1].get("X", netlist[name][1].get("Y")))
+                    else:
+                        seen += 1
+            sinks[key] = seen
+        causes = collections.defaultdict(lambda: [0, 0, 0.0])
+        for key, count in heads.items():
+            if head_power[key] < 0.001 * count:
+                cause = "net that never switches on the workload"
+            elif sinks[key] > 24:
+                cause = "control net of more than 24 loads"
+            else:
+                cause = "net of 24 loads or fewer"
+            causes[cause][0] += 1
+            causes[cause][1] += count
+            causes[cause][2] += head_power[key]
+        rows = [(cause, nets, count, f"{watts:.2f}") for cause, (nets, count, watts) in sorted(causes.items())]
+        print(table("Repair buffers by the net at the head of their chain",
+                    ("Head net", "Nets", "Buffers", "mW"), rows))
+
 
 if __name__ == "__main__":
     main()
