@@ -206,12 +206,73 @@ their fix is recorded or left open as stated.
      - The cell list check of the kit update fails only on a missing banned cell, so an allowed cell
        added to the list would pass.
      - Note
-     - Open. The list is fixed in the generator and equals the derived set today.
-     - ``make kit-update-check`` (one direction only)
+     - The check compares the list both ways with the set that it derives from the kit's cell library,
+       and names the kind of a missing cell or says why a listed cell is extra. It already compared
+       extra cells, but no planted fault showed it. A fault is now planted in each direction.
+     - ``make kit-update-check-bad`` (ebufn_1 taken off, dlygate4sd3_1 added); ECO sign-off faults
+       ``banned_list_missing_cell`` and ``banned_list_extra_cell``
    * - E9
      - Legalization has no bound on displacement, and a rerouted net (``_33690_``) detoured to 125 um,
        loading its a31oi_1 driver to 36.7 of 40.3 fF at ss.
      - Note
-     - Open. Moves are at most 8.2 um in the first run, and the sign-off's ``electrical`` check holds
-       every limit.
-     - ECO sign-off ``electrical`` check
+     - The ECO stage measures every cell's move from its frozen place, writes the largest move and the
+       count to ``7_eco.moves.rpt`` and the log, and stops above 15 um (plan, section Timing budgets).
+       Detours of rerouted nets stay with the sign-off's ``electrical`` check.
+     - ``make eco`` (stop shown at a 1 um bound); ``make eco-moves-check`` and its fault; ECO sign-off
+       fault ``eco_cell_moved_past_bound``
+
+Release 1.1 review
+------------------
+
+The hand-off of release 1.0 was read again as a top level would use it. Each row is a failing case
+found there and its fix in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The readback checked the models' arcs and directions but never their values. Compared with flat
+       timing, every clock-to-output of the release 1.0 models was 5% short (0.06 to 0.34 ns), because
+       the timing model leaves the derates out of those tables while its setup and hold keep them.
+     - Serious
+     - Clock-to-output tables are scaled by the constraints' derates. Every input's setup and hold and
+       every output's clock-to-output are compared with flat timing at each corner, within 5 ps + 1%
+       (hand-off notes, section Views).
+     - ``make views`` (flat comparison per mode and corner); ``make views-compare-bad`` (one output
+       0.2 ns late in the ff model)
+   * - H2
+     - The SoC stitches scan through the block at 20 MHz, and the views had no ``shift``-mode models.
+     - Moderate
+     - ``spx_shift_<corner>.lib`` per corner, written from the shift constraints in a session of its own,
+       read back and compared with flat timing like the functional ones.
+     - ``make views``
+   * - H3
+     - The ECO sign-off's fault ``kit_rc_unscaled`` named the install locations of the flow and the kit,
+       so the sign-off failed where they are installed elsewhere.
+     - Minor
+     - The fault takes ``$FLOW_HOME`` and ``$PDK_ROOT``, as the rest of the configuration does.
+     - ECO sign-off ``faults`` check
+   * - H4
+     - Row E8: the kit-update list check had a planted fault only for a missing banned cell.
+     - Minor
+     - See row E8.
+     - See row E8
+   * - H5
+     - Row E9: ECO legalization had no displacement bound.
+     - Moderate
+     - See row E9. On the release 1.1 layouts the bound also decided the placement density (0.5), since
+       denser placements moved cells 15.1 and 28.3 um.
+     - See row E9
+   * - H6
+     - Clock skew after the ECO was 0.318 ns, against the plan's "under 0.3 ns".
+     - Minor
+     - The plan states the cause (section Clock tree): the ECO keeps the tree and the extra met3 and met4
+       capacitance slows the long branches most, about 0.02 ns. Release 1.1 measures 0.27 ns frozen and
+       0.29 ns after the ECO.
+     - Sign-off ``clock_skew_ns`` of both variants, recorded in runs/signoff.csv

@@ -331,7 +331,9 @@ model, so after the uncertainty, the 10% derate and the capture flop's setup it 
 to the capture register. Each wrapper registers the read data directly, with no logic between the
 macro pin and the flop, and loads that register only at the edge after a read, because the macro's
 output is undefined in other cycles. Unused port-1 pins are tied off inside the wrapper, with
-``csb1`` high. The delay buffer stores the reference sample as Q in [31:16] and I in [15:0], and
+``csb1`` high. Each used port is clocked through a gate that opens only in the cycles that
+select it (section Scan and clock gating), and the tree places the gated clock within about 0.1 ns of
+the register mean. The delay buffer stores the reference sample as Q in [31:16] and I in [15:0], and
 the FFT pairs store a complex word the same way.
 
 Timing budgets
@@ -343,13 +345,26 @@ nets and 10% on the typical-only macros, and a scan flop costs about 0.18 ns at 
 16x16 multiply therefore takes a whole stage and is registered before any add. West inputs arrive
 5.8 ns into the cycle and leave about 6 ns inside the block, so they are registered next to their pins.
 East outputs come straight from flops next to their pins and must arrive by 6.4 ns before the edge.
-The ready inputs of the two east links arrive 6.4 ns into the cycle and drive only the load enable
-of the output register. AXI4-Lite ports have 10.3 ns outside on each side of a 25.64 ns cycle, which
+The ready inputs of the two east links arrive 6.4 ns into the cycle and drive only the load enables
+of the output registers, through their clock gates. AXI4-Lite ports have 10.3 ns outside on each side of a 25.64 ns cycle, which
 leaves about 15 ns inside. Hold uses 50 ps of uncertainty at ss and ff.
 
 The kit update adds 12% capacitance per unit length on met1 to met4 after closure. The frozen
 design therefore keeps at least 0.3 ns of setup slack at ss on macro read paths and on every path
 with more than 500 um of wire, so that the ECO can recover the rest by sizing.
+
+The ECO legalizes only the cells that it swaps or adds, with every other cell locked, and stops if any
+cell ends more than 15 um (Manhattan) from its frozen place. A row is 2.72 um high and a site 0.46 um
+wide. The widest growth in the swap list is two sites (einvn_1 and einvp_1 to drive 2), and in this
+layout one site (buf_1, clkbuf_1 and clkinv_1 to drive 2), so at 46% utilization a grown cell finds a
+free site in its own row or a row or two away. A move of d lengthens each net on the cell by at most d.
+Extracted wire at ss averages 0.226 fF/um (558 pF on 2,466 mm of routed wire in the release 1.0 ECO
+layout), so a 15 um move adds at most 3.4 fF to a net. On the weakest driver in common use, o21ai_0 at
+about 40 ps/fF at ss, that costs 0.14 ns, and the moved drive-2 buffer itself loses about 0.02 ns,
+under a fifth of the ECO layout's 0.97 ns of setup slack at ss. 3.4 fF is 13% of the 26.6 fF limit of o21ai_0, and
+hold can only gain, because the clock tree does not move. A larger move means that a cell has left its
+neighbourhood. The placement density of 0.5 leaves that room: at 0.7 and 0.85 the ECO moved cells 15.1
+and 28.3 um in the densest part of the filter (run record *Power recovery*).
 
 Floorplan
 ---------
@@ -395,8 +410,10 @@ a tool update or an ECO cannot move it. The table gives the derivation.
      -
 
 The block's setup holds the core and die as these numbers. The floorplan still computes the
-utilization that the netlist would give in the frozen core and stops outside 45.5 to 46.5%. The routed
-design measures 45.9% with fillers left out.
+utilization that the netlist would give in the frozen core and stops outside 45 to 46.5%, and the final
+floorplan check holds the routed design to 45.5 to 46.5%. Release 1.0 measured 45.9% with fillers left
+out. The clock gates of release 1.1 took the multiplexers out of about 600 flops, so the netlist plans
+45.4% and the routed design measures 45.6%, in the same outline.
 
 Data flows west to east along a band through the middle of the die, between a north row and a south
 row of macros, so no stream crosses a macro. North-row macros are placed R0 and south-row macros MX,
@@ -465,25 +482,37 @@ between the two domains see no skew for hold.
 
    * - Figure
      - Expected
-     - Routed, sign-off
+     - Frozen, sign-off
+     - ECO, sign-off
    * - Insertion at ss, ``core_clk`` / ``reg_clk``
      - about 2.6 ns
-     - 2.55 / 2.66 ns
+     - 2.40 / 2.33 ns
+     - 2.50 / 2.44 ns
    * - Insertion at ff
      - about 1.0 ns
-     - 0.95 / 0.99 ns
+     - 0.90 / 0.86 ns
+     - 0.93 / 0.89 ns
    * - Skew
      - under 0.3 ns
+     - 0.27 ns
      - 0.29 ns
    * - Port skew
      - under 0.2 ns
-     - 0.19 ns
+     - 0.17 ns
+     - 0.16 ns
    * - Clock power on the workload
      - about 7 mW
-     - 6.9 mW
+     - 5.5 mW
+     - 5.7 mW
 
-The routed figures come from the sign-off run recorded in runs/signoff.csv (run record *Closure under
-the full limits*).
+Behind the clock gates the tree builder balances each gated branch against the free ones, and the gate's
+own delay makes those branches the hardest to match, so the skew is set by gated leaves. The ECO keeps the
+tree as built, and the 12% more capacitance on met3 and met4 slows the longer branches more than the
+short ones, which adds about 0.02 ns of skew. The frozen tree therefore has to stay near 0.27 ns for the
+ECO layout to stay under 0.3 ns.
+
+The figures come from the record runs of release 1.1 in runs/signoff.csv (run record *Power
+recovery*).
 
 Scan and clock gating
 ---------------------
@@ -494,7 +523,37 @@ crosses a clock domain, and none ends on a synchronizer's first stage. Flops are
 floorplan and stitched by location after global placement. In ``shift``, ``scan_en`` drives the
 clock gates' test enables, so every gated clock runs.
 
-Unit-level clock gates are ``spx_clock_gate`` instances in the RTL, one for each unit with an idle
-state (correlator, LMS update, FFT engine, power pass, peak search, coefficient and regressor
-registers by their slot enables). Register banks with a load enable are gated by synthesis with the
-same cell, sky130_fd_sc_hd__sdlclkp.
+Clock gates are ``spx_clock_gate`` instances in the RTL, each an sky130_fd_sc_hd__sdlclkp_4 with
+``scan_en`` as its test enable. There are three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Gates
+     - Enable
+   * - Unit gates
+     - correlator, LMS update and coefficients, FFT engine, power pass, peak search, regressor
+     - the unit's busy or slot enable
+   * - Bank gates
+     - filter products (352 flops), each of the four filter bank words (74 flops), spur queue (287),
+       spur link word (64), the three residual stages and the east register (32 each), each drop
+       counter (16), each coefficient start value (32)
+     - the bank's load condition, with the synchronous reset where the bank has one
+   * - Port gates
+     - port 0 of each 512-word SRAM, ports 0 and 1 of each 256-word SRAM
+     - the port's select
+
+A register behind a bank gate loads at every edge of its gated clock, so the gate's enable is its only
+load condition. The SRAM's clock pins draw the same energy at every edge, selected or not, and the
+workload selects a port in 12 to 29% of cycles, so each wrapper clocks a port only in the cycles that
+select it. The macro keeps its select pin, so a port gate that stays open costs power and nothing else.
+
+Synthesis also gates register banks with a load enable, with sky130_fd_sc_hd__sdlclkp_1. It gates the
+SRAM read-data registers (21 gates) and leaves the banks above with their multiplexers, which is why
+they have gates in the RTL. The remaining 57 enable flops on free-running clocks draw 0.28 mW on the
+workload (run record *Power recovery*).
+
+Every gate's enable is timed to the gate's clock pin, which the tree places ahead of the registers
+behind the gate. The ready inputs of the east links reach the spur queue, spur link and east residual
+gates with more than 2 ns of setup slack at ss.
