@@ -6,7 +6,8 @@ and in the extraction rules, and bans xor3 and xnor3 cells, every buffer and inv
 delay gates dlygate4sd1_1 and dlygate4sd2_1 (*Burford-SPX plan*, section Timing budgets). It is applied
 by ECO to the frozen routed layout, whose outline, pins and macros stay where they are. ``make
 kit-update`` writes the updated files under ``build/kit`` and ``make kit-update-check`` holds each one to
-its source (*Burford-SPX integration*, section Kit update).
+its source, and the banned list to exactly the set that it derives from the kit's cell library, so that
+a missing or an extra cell fails (*Burford-SPX integration*, section Kit update).
 
 Impact on the frozen layout
 ---------------------------
@@ -198,3 +199,106 @@ orientation equal to the frozen layout's. ``make eco-banned-check`` finds no ban
 
 Clock skew after the ECO is 0.318 ns, above the 0.3 ns that the plan expects of the tree, because the
 met3 and met4 capacitance slows the longer branches more. No limit binds it, and the clocks check passes.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the frozen layout (run record *Power recovery*), so the kit update and the ECO were
+run again on it with the same scripts, and the ECO stage now also measures cell moves. Timing by the
+flow's own extraction, mode func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, installed kit
+     - Frozen, updated extraction
+     - ECO layout
+   * - Setup WNS at ss
+     - +1.061 ns
+     - +0.845 ns
+     - +0.638 ns
+   * - Hold WNS at ff
+     - +0.096 ns
+     - +0.100 ns
+     - +0.159 ns
+
+The frozen layout held 2,408 banned cells: 1,615 inv_1, 579 buf_1, 201 clkbuf_1, 11 clkinv_1 and two
+xnor3_1. The ECO swapped them as before (130 of the buf_1 are antenna loads and took clkbuf_2), repaired
+hold to 0.1 ns at ff with 137 buffers and 21 resized cells, and rerouted 4,757 nets. The sign-off's
+``frozen`` check counts 201 cells added, 2 removed, 2,406 resized and 264 moved, 5,016 nets rerouted, and
+no change to pins, pin order, outline or clock tree.
+
+.. list-table:: Sign-off of release 1.1 before and after the ECO (record runs at commit 975e2b1)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, installed kit
+     - ECO, updated kit
+   * - Setup slack at ss / tt / ff
+     - +1.211 / +4.025 / +4.761 ns
+     - +0.969 / +3.890 / +4.681 ns
+   * - Hold slack at ss / tt / ff
+     - +0.456 / +0.186 / +0.089 ns
+     - +0.610 / +0.273 / +0.150 ns
+   * - Clock skew / port skew
+     - 0.272 / 0.175 ns
+     - 0.295 / 0.156 ns
+   * - Clock power / total power on the workload
+     - 5.46 / 79.76 mW
+     - 5.70 / 81.14 mW
+   * - IR drop
+     - 0.303%
+     - 0.311%
+   * - Utilization
+     - 45.56%
+     - 45.60%
+   * - Banned instances
+     - 2,408
+     - 0
+
+The skew rises by 0.023 ns over the ECO, as it did in release 1.0, and stays under the plan's 0.3 ns
+because the frozen tree starts at 0.272 ns (plan, section Clock tree).
+
+Cell moves
+~~~~~~~~~~
+
+The ECO stage compares every cell's place with the frozen layout, writes the moves, largest first, to
+``reports/7_eco.moves.rpt``, and stops if a cell moved more than the 15 um of ``flow/spx/eco.tcl``
+(plan, section Timing budgets). ``make eco-moves-check`` reads the frozen and ECO DEFs on its own and
+fails above the same bound.
+
+.. code-block:: text
+
+   cells in both layouts  79036
+   cells moved            264
+   bound                  15.000 um
+   largest move input4185 (sky130_fd_sc_hd__clkbuf_2) from (2469.740, 10.880) to (2469.740, 19.040), 8.160 um
+
+Fillers and decaps are left out, and taps are counted. Every moved cell is a swapped one. The largest
+move is a port input buffer in the bottom row along the south edge, where the port buffers fill the row.
+The same stage on the release 1.0 frozen layout moved no cell more than 8.2 um, and wrote a DEF and a
+netlist identical to those of the release 1.0 ECO layout.
+
+.. list-table:: The move bound and its checks
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - ``make eco``
+     - bound 15 um
+     - largest move 8.160 um, layout written
+   * - ``make eco`` with ``FLOW_ECO_MOVE_BOUND=1``, release 1.0 frozen layout
+     - bound tightened to 1 um
+     - stopped: ``input4967 moved 8.200 um, above the bound of 1.000 um``
+   * - ``make eco`` on trial layouts placed at density 0.7 and 0.85
+     - bound 15 um
+     - stopped at 15.06 um and 28.32 um (``rebuffer*`` buf_2 cells in the filter)
+   * - ``make eco-moves-check-bad``
+     - copy with one cell moved 60 um
+     - ``FAIL move above the bound``
+
+The bound covers only cells that both layouts hold. The halves of the split xnor3 cells, the hold and
+repair buffers and new antenna diodes are new, so their places are not compared. The detour of a
+rerouted net is not a move and stays with the sign-off's ``electrical`` check.

@@ -82,9 +82,37 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 0
      - 0
      - 45.89%
+   * - `Power recovery`_ trials, eleven, each on c3316ce with the change that the record gives
+     - c3316ce + trial
+     - GDS, sign-off power check
+     - +0.40 to +1.05 (global route)
+     - 0
+     - see record
+     -
+     - 0
+     - see record
+   * - `Power recovery`_, release 1.1 frozen layout, record run
+     - 975e2b1
+     - GDS, full sign-off in both modes
+     - +1.211
+     - 0
+     - +0.089 (ff)
+     - 22
+     - 0
+     - 45.56%
+   * - `Power recovery`_, release 1.1 ECO layout, record run
+     - 975e2b1
+     - GDS, full sign-off in both modes
+     - +0.969
+     - 0
+     - +0.150 (ff)
+     - 22
+     - 0
+     - 45.60%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
 .. _First full pass: first_full_pass.rst
 .. _Closure: closure.rst
 .. _Kit-update ECO: kit_update_eco.rst
+.. _Power recovery: power_recovery.rst
