@@ -47,7 +47,11 @@ because the macro power comes from them. No view is committed.
      - pins, obstructions on li1 to met4, ``vccd1`` and ``vssd1`` as pins on their met5 straps
    * - Liberty models
      - ``spx_ss_100C_1v60.lib``, ``spx_tt_025C_1v80.lib``, ``spx_ff_n40C_1v95.lib``
-     - one session per corner with that corner's extraction rules, from an SDC without driving cells
+     - one session per corner with that corner's extraction rules, from the functional SDC without
+       driving cells, clock-to-output scaled by the SDC's derates
+   * - Shift timing models
+     - ``spx_shift_ss_100C_1v60.lib``, ``spx_shift_tt_025C_1v80.lib``, ``spx_shift_ff_n40C_1v95.lib``
+     - the same from the shift SDC, on each corner's parasitics
    * - Netlist
      - ``spx.v``, ``spx.pg.v``
      - without fill and tap cells, and with every cell and supply pin
@@ -64,34 +68,161 @@ because the macro power comes from them. No view is committed.
      - ``spx.macro_power.csv``
      - each SRAM's power on the sign-off workload, and the allowance added to it
 
-The readback reads the LEF and the three models in a fresh timing session with a wrapper around the
-block, the netlist with each SPEF and the SDC, and compares the pin order, the LEF pins and the GDS
-outline with the DEF. It checks that every port has the same direction in every view and that each
-model has setup, hold and clock-to-output arcs to both clocks. It does not compare the models' table
-values with flat timing of the routed netlist, and there are no models for the ``shift`` mode, so scan
-cannot be timed from these views.
+The readback reads the LEF and each mode's three models in a fresh timing session with a wrapper around
+the block, the netlist with each SPEF and the SDC, and compares the pin order, the LEF pins and the GDS
+outline with the DEF. It checks that every port has the same direction in every view and that each model
+has setup, hold and clock-to-output arcs to both clocks. In ``shift``, every ``scan_in`` must have setup
+and hold, and every ``scan_out`` clock-to-output. Each model must have been written in a session that
+loaded its own corner's cell library and no other.
 
-.. list-table:: Figures read from the models at a top level (0.1 ns input transition, 20 fF load, release build)
+It then compares every model with flat timing of the routed netlist. At each corner and in each mode, a
+flat session reads the netlist, that corner's cells and SPEF and the constraints that the model was
+written from. Both sessions drive the ports alike (0.1 ns input transition, 20 fF load, clocks propagated
+from the ports) and time each port against one clock at a time with a zero budget. The setup and hold
+that every input needs and the late and early clock-to-output of every output must agree within 5 ps +
+1% of the flat figure, and every figure must exist on both sides. The flat session leaves out what a
+model cannot carry: the port budgets, the clock uncertainty and the resets' 12.82 ns bound.
+
+The tolerance comes from the models' tables. Clock-to-output is tabulated on coarse axes (in many tables
+clock transition 0, 0.28, 0.65 and 1.5 ns and load 1.2, 51 and 130 fF), so the top's 0.1 ns and 20 fF are
+interpolated linearly inside the first cells. A quadratic through the neighbouring index points differs
+from the linear value by at most 0.91% of the delay, which the 1% covers. Setup and hold are tabulated at
+seven or eight transitions from 0 to 1.5 ns on each axis, and their interpolation moves a check by at
+most 2.8 ps. The rest of the 5 ps is left for the delay calculation at the port nets, which flat timing
+computes on the extracted wires and a model takes from its tables. A model whose clock-to-output lacks
+the block's derates is 5% off (0.06 to 0.34 ns on the release 1.0 layouts) and fails. ``make
+views-compare-bad`` plants a late clock-to-output 0.2 ns too long on ``spur_valid`` in the ff model and
+shows the comparison failing on that figure alone.
+
+.. list-table:: Worst difference of the models from flat timing, model minus flat (release 1.1, ``make views``)
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Setup
+     - Hold
+     - Clock-to-output, late
+     - Clock-to-output, early
+   * - Frozen
+     - ss_100C_1v60
+     - +2.0 ps
+     - -0.1 ps
+     - +5.6 ps
+     - -3.2 ps
+   * - Frozen
+     - tt_025C_1v80
+     - +2.4 ps
+     - -0.3 ps
+     - +1.9 ps
+     - -3.1 ps
+   * - Frozen
+     - ff_n40C_1v95
+     - +1.9 ps
+     - -0.1 ps
+     - +1.7 ps
+     - -1.2 ps
+   * - ECO
+     - ss_100C_1v60
+     - +1.7 ps
+     - -0.3 ps
+     - +8.8 ps
+     - -4.3 ps
+   * - ECO
+     - tt_025C_1v80
+     - +1.7 ps
+     - -0.2 ps
+     - +3.1 ps
+     - -2.3 ps
+   * - ECO
+     - ff_n40C_1v95
+     - +1.1 ps
+     - -0.1 ps
+     - +1.5 ps
+     - -1.7 ps
+
+The ``shift`` models differ from flat timing by the same amounts on the same ports. Apart from the
+resets, which the shift constraints hold constant, their tables equal the functional ones.
+
+.. list-table:: Figures read from the functional models at a top level (0.1 ns input transition, 20 fF load, release 1.1)
    :header-rows: 1
 
    * - Corner
      - Clock-to-output, frozen
      - Clock-to-output, ECO
-     - Largest hold needed at an input (``s_axil_bready``), frozen / ECO
+     - Largest setup needed (``s_axil_araddr``), frozen / ECO
+     - Largest hold needed, frozen / ECO
    * - ss_100C_1v60
-     - 3.63 to 6.83 ns
-     - 3.62 to 6.59 ns
-     - 1.89 / 1.95 ns
+     - 3.19 to 5.95 ns
+     - 3.20 to 6.36 ns
+     - 6.67 / 6.93 ns
+     - 1.66 / 1.60 ns
    * - tt_025C_1v80
-     - 1.93 to 3.61 ns
-     - 1.96 to 3.48 ns
-     - 1.06 / 1.10 ns
+     - 1.71 to 3.15 ns
+     - 1.73 to 3.36 ns
+     - 3.18 / 3.30 ns
+     - 0.94 / 0.89 ns
    * - ff_n40C_1v95
-     - 1.28 to 2.31 ns
-     - 1.30 to 2.24 ns
-     - 0.72 / 0.74 ns
+     - 1.13 to 2.04 ns
+     - 1.15 to 2.17 ns
+     - 1.77 / 1.83 ns
+     - 0.65 / 0.63 ns
 
-The figures include the block's clock tree, because the clocks propagate from the ports.
+.. list-table:: Scan figures read from the shift models at a top level (release 1.1)
+   :header-rows: 1
+
+   * - Corner
+     - ``scan_out`` clock-to-output, frozen
+     - ``scan_out`` clock-to-output, ECO
+     - Largest ``scan_in`` setup, frozen / ECO
+     - Largest ``scan_in`` hold, frozen / ECO
+   * - ss_100C_1v60
+     - 3.79 to 5.95 ns
+     - 3.96 to 6.36 ns
+     - 0.89 / 1.04 ns
+     - 1.12 / 1.19 ns
+   * - tt_025C_1v80
+     - 2.03 to 3.15 ns
+     - 2.11 to 3.36 ns
+     - 0.41 / 0.50 ns
+     - 0.66 / 0.70 ns
+   * - ff_n40C_1v95
+     - 1.35 to 2.04 ns
+     - 1.39 to 2.17 ns
+     - 0.21 / 0.25 ns
+     - 0.47 / 0.49 ns
+
+The figures include the block's clock tree, because the clocks propagate from the ports. At 20 MHz the
+shift figures leave more than 40 ns of the 50 ns period, so hold at ``scan_in`` is what your scan routing
+must watch.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``spx_<corner>.lib`` in functional timing and ``spx_shift_<corner>.lib`` in scan shift, one library
+per corner. Both sets model the same layout and parasitics, and differ in the constraints that they were
+written from.
+
+Every arc of the models holds the block's on-chip variation: cell and wire delays are derated by 0.95
+early and 1.05 late, and the SRAMs' own delays by 0.90 and 1.10. The timing model as written leaves these
+derates out of its clock-to-output tables, though its setup and hold carry them, so ``make views`` scales
+those tables by the derates of the constraints and notes it in the file's second line. If your top level
+derates every cell delay, set the derate of the ``spx`` cell to 1.0 (``set_timing_derate -cell_delay
+-early 1.0`` and ``-late 1.0`` on ``[get_lib_cells spx*/spx]``), so that the block's derates are not
+applied twice.
+
+The models hold no clock uncertainty, so your own uncertainty applies to every path through the block's
+ports. The block itself was signed off with 0.38 ns for setup and 0.05 ns for hold.
+
+The models carry an ordinary recovery check of ``core_rst_n`` and ``reg_rst_n`` at the first synchronizer
+stage, which is looser than the block's own bound of 12.82 ns from the port, clock latency not counted.
+Liberty cannot express that bound, so keep it at your top level.
+
+The shift models time ``test_mode``, ``scan_en`` and both resets as constants, since the shift
+constraints hold them high. They have no checks in either set of models, so keep them static while you
+shift. Drive both clocks at 20 MHz from one source in shift, rising together, as in operation.
+
+The comparison with flat timing is made only at 0.1 ns input transition and 20 fF load. Elsewhere the
+models give the timing tool's own tables, and the SRAMs remain typical-only at every corner.
 
 Clocks
 ------
@@ -106,18 +237,18 @@ both clock ports run at 20 MHz from the tester.
 The two clock pins enter on met2 at the middle of the north edge, between the two north FFT memories.
 Inside the block, ``reg_clk`` is delayed to the ``core_clk`` register mean at ss.
 
-.. list-table:: Mean clock latency from the port to the registers (sign-off)
+.. list-table:: Mean clock latency from the port to the registers (sign-off, release 1.1)
    :header-rows: 1
 
    * - Layout
      - ``core_clk`` ss / tt / ff
      - ``reg_clk`` ss / tt / ff
    * - Frozen
-     - 2.55 / 1.42 / 0.95 ns
-     - 2.66 / 1.48 / 0.99 ns
+     - 2.40 / 1.33 / 0.90 ns
+     - 2.33 / 1.28 / 0.86 ns
    * - ECO
-     - 2.67 / 1.48 / 1.00 ns
-     - 2.75 / 1.52 / 1.02 ns
+     - 2.50 / 1.38 / 0.93 ns
+     - 2.44 / 1.33 / 0.89 ns
 
 Resets
 ------
@@ -164,20 +295,28 @@ Power
 The block's supplies are ``vccd1`` and ``vssd1``. Its grid has met1 rails, met4 vertical straps and met5
 horizontal straps. Feed it at the ends of the met5 straps on the west and east core edges, which is where
 the block's IR analysis places its sources (``signoff/power.toml``, made by ``make power-sources``). The
-static drop at the workload's power is 0.375% (frozen) and 0.381% (ECO) of the supply, against a limit of
+static drop at the workload's power is 0.303% (frozen) and 0.311% (ECO) of the supply, against a limit of
 3%. Your grid's own drop adds to it, so share the SoC's limit between the two levels.
 
-The SRAMs have typical-only views, so their power is an estimate. On the sign-off workload at tt their
-Liberty power is 2.18 mW for each 512x32 macro and 3.01 mW for each 256x32 macro, 18.6 mW for the seven.
-The sign-off adds an allowance of 6 mW for each macro, so the block is counted at 60.6 mW of macro power
-and 99.4 mW in all (100.9 mW for the ECO layout).
+On the sign-off workload at tt the block draws 79.8 mW (frozen) and 81.1 mW (ECO), glitch power not
+counted. The sign-off's goals hold these at 94.0 and 95.0 mW. Of this, 5.5 and 5.7 mW are the clock
+network. 65 clock gates stop registers and SRAM ports in the cycles that don't load or select them, so
+the figure depends on the traffic: the workload streams samples at the full rate and runs the transform
+on every other frame (run record *Power recovery*).
+
+The SRAMs have typical-only views, so their power is an estimate. Each port's clock runs only in the
+cycles that select it, and on the workload the seven macros' Liberty power is 4.9 mW: 0.52 mW for each
+delay RAM, 0.89 mW for each FFT RAM and 0.27 mW for the power RAM. The Liberty views charge every clock
+edge alike, selected or not, so the saving from the port gates is an estimate too. The sign-off adds an
+allowance of 6 mW for each macro, so the block is counted at 46.9 mW of macro power.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 494 ``reg_clk`` flops and
 chains 1 to 7 the ``core_clk`` flops, 716 or 717 each. In shift, hold ``test_mode`` and ``scan_en`` high
-and both resets released. ``scan_en`` opens every clock gate of the block. ``make scan-sim`` and ``make
+and both resets released. ``scan_en`` opens every clock gate of the block, the SRAM port gates
+included. ``make scan-sim`` and ``make
 scan-sim-eco`` shift through every chain of each layout's netlist.
 
 Kit update
@@ -212,13 +351,16 @@ other metal is. Spacings, resistances and the resistance-only tables are never c
 The banned cells are xor3 and xnor3 at every drive, every buffer and inverter of drive 1 (clock, delay,
 tri-state, lpflow clock and level-shifting ones included) and the delay gates dlygate4sd1_1 and
 dlygate4sd2_1. dlygate4sd3_1 stays allowed, and einvn_0, of drive 0, is not banned. ``make
-kit-update-check`` holds each written file to its source, and ``make kit-update-check-bad`` shows it
-failing on five planted faults.
+kit-update-check`` holds each written file to its source and the banned list to exactly the derived set,
+and ``make kit-update-check-bad`` shows it failing on six planted faults, among them a banned cell taken
+off the list and an allowed cell added to it.
 
 What the ECO changed
 --------------------
 
-Every banned cell of the frozen layout, 2,175 in all, took an allowed cell: inv_1 became inv_2 in place,
-buf_1, clkbuf_1 and clkinv_1 their drive-2 cells (antenna loads clkbuf_2), and the two xnor3_1 cells an
-xor2_1 and an xnor2_1. Hold was repaired to 0.1 ns at ff with 55 buffers, 4,510 nets were rerouted and
-the rows were filled again. The clock tree held no banned cell and is unchanged.
+Every banned cell of the release 1.1 frozen layout, 2,408 in all, took an allowed cell: inv_1 became
+inv_2 in place, buf_1, clkbuf_1 and clkinv_1 their drive-2 cells (antenna loads clkbuf_2), and the two
+xnor3_1 cells an xor2_1 and an xnor2_1. Hold was repaired to 0.1 ns at ff with 137 buffers, 4,757 nets
+were rerouted and the rows were filled again. No cell moved more than 8.2 um from its frozen place, and
+the ECO stage stops above 15 um. The clock tree held no banned cell and is unchanged, and its skew rose
+from 0.27 to 0.29 ns (run record *Kit-update ECO*, section Release 1.1).

@@ -150,9 +150,9 @@ Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
    * - LMS update latency, ``lms``
      - 2 cycles
    * - Line and branch coverage
-     - 98.8% and 98.6%
+     - 98.7% and 98.5% (release 1.1)
    * - Mutants caught
-     - 27 of 30 over all modules, 19 of 20 in control logic
+     - 28 of 30 over all modules (one more proved equal), 19 of 20 in control logic, release 1.1
    * - ``TAPS`` = 6 and 12, ``lms`` and ``workload``
      - pass
 
@@ -179,6 +179,17 @@ them equal within its time limit.
      - The mutant drops a held write for one cycle and issues spurious rewrites of the last reference
        word at its own address with its own data. Every word still reaches the buffer before the read
        that needs it, and positions written before the first reference after a reset read as zero.
+   * - ``spx_fft``: the bin-read select of ``u_fft_ram0_1`` stuck at 1, so its read port opens on
+       every bin read (release 1.1)
+     - The extra reads land in the wrapper's read-data register in cycles where the power pass takes the
+       other macro's data (``bin_select``, ``engine_pair``), and the next wanted read of that macro
+       overwrites them first. The port gate then opens more often, which changes power only.
+
+The survivor of release 1.1 is not in ``tb/pending``, because the ``mutants`` check passes (93% of the
+draw against 85%) and the sign-off rejects a pending row under which nothing fails. The port gates'
+test enables and selects drew one more mutant in release 1.1, the read select of ``u_fft_ram1_0``
+stuck at 1 at the macro's ``csb1``. The sign-off set it aside by rule, because it changes only a
+RAM's idle pins, and with the port gate in front of the clock it is equal to the design.
 
 The ``lms`` run holds targeted cases for two earlier survivors: a start value offset by one LSB of
 the coefficient state (seen only when the first step after a restart or reset is exactly one LSB),
