@@ -523,7 +523,7 @@ crosses a clock domain, and none ends on a synchronizer's first stage. Flops are
 floorplan and stitched by location after global placement. In ``shift``, ``scan_en`` drives the
 clock gates' test enables, so every gated clock runs.
 
-Clock gates are ``spx_clock_gate`` instances in the RTL, each an sky130_fd_sc_hd__sdlclkp_4 with
+Clock gates are ``spx_clock_gate`` instances in the RTL, each a sky130_fd_sc_hd__sdlclkp_4 with
 ``scan_en`` as its test enable. There are three kinds.
 
 .. list-table::
@@ -536,7 +536,7 @@ Clock gates are ``spx_clock_gate`` instances in the RTL, each an sky130_fd_sc_hd
      - correlator, LMS update and coefficients, FFT engine, power pass, peak search, regressor
      - the unit's busy or slot enable
    * - Bank gates
-     - filter products (352 flops), each of the four filter bank words (74 flops), spur queue (287),
+     - filter products (352 flops), each of the four filter bank words (74 flops), spur queue (304),
        spur link word (64), the three residual stages and the east register (32 each), each drop
        counter (16), each coefficient start value (32)
      - the bank's load condition, with the synchronous reset where the bank has one
