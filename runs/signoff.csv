@@ -5,37 +5,37 @@ spx-base,bench_cycles_per_spectrum,4096
 spx-base,bench_lms_update_cycles,2
 spx-base,bench_residual_latency_max_cycles,6
 spx-base,bench_residual_latency_min_cycles,6
-spx-base,cell_area_um2,428841
+spx-base,cell_area_um2,415437
 spx-base,core_area_um2,4.56636e+06
 spx-base,die_area_um2,4.66311e+06
-spx-base,excepted_endpoints,12
+spx-base,excepted_endpoints,14
 spx-base,exceptions,6
-spx-base,hold_slack_ns,0.124587
+spx-base,hold_slack_ns,0.089451
 spx-base,max_delays_ns,12.82
 spx-base,period_ns,12.82
-spx-base,power_mw,99.3971
+spx-base,power_mw,79.7596
 spx-base,residual_latency_spread,0
-spx-base,setup_slack_ns,1.01001
-spx-base,synth_cells,37652
-spx-base,timed_endpoints,26490
-spx-base,wire_length_um,2.46409e+06
+spx-base,setup_slack_ns,1.2107
+spx-base,synth_cells,35657
+spx-base,timed_endpoints,25293
+spx-base,wire_length_um,2.36558e+06
 spx-eco,bench_cycles,26467
 spx-eco,bench_cycles_per_sample,4
 spx-eco,bench_cycles_per_spectrum,4096
 spx-eco,bench_lms_update_cycles,2
 spx-eco,bench_residual_latency_max_cycles,6
 spx-eco,bench_residual_latency_min_cycles,6
-spx-eco,cell_area_um2,430434
+spx-eco,cell_area_um2,417427
 spx-eco,core_area_um2,4.56636e+06
 spx-eco,die_area_um2,4.66311e+06
-spx-eco,excepted_endpoints,12
+spx-eco,excepted_endpoints,14
 spx-eco,exceptions,6
-spx-eco,hold_slack_ns,0.139717
+spx-eco,hold_slack_ns,0.1503
 spx-eco,max_delays_ns,12.82
 spx-eco,period_ns,12.82
-spx-eco,power_mw,100.91
+spx-eco,power_mw,81.1425
 spx-eco,residual_latency_spread,0
-spx-eco,setup_slack_ns,0.827037
-spx-eco,synth_cells,37652
-spx-eco,timed_endpoints,26490
-spx-eco,wire_length_um,2.46587e+06
+spx-eco,setup_slack_ns,0.96869
+spx-eco,synth_cells,35657
+spx-eco,timed_endpoints,25293
+spx-eco,wire_length_um,2.36835e+06
