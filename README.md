@@ -29,10 +29,11 @@ written in its commit.
 
 Two routed layouts are handed over. The **frozen layout** on the installed kit is **signed off**:
 `SIGNOFF PASS spx-base`. The **ECO layout** takes the kit update (met1 to met4 capacitance +12%, banned
-cells) on the frozen layout and is **signed off**: `SIGNOFF PASS spx-eco` ([ECO record](runs/kit_update_eco.rst)).
-The figures below come from the record runs of commit 975e2b1 (`runs/signoff.csv`), and the release
-run of 2101226 rebuilt the same layouts and measured the same figures, in both modes, `func` and `shift`, at the ss, tt and ff corners with extracted
-parasitics. The SRAMs have typical-only views, so their timing and power figures are estimates.
+cells) on the frozen layout and is **signed off**: `SIGNOFF PASS spx-eco` ([ECO
+record](runs/kit_update_eco.rst)). The figures below come from the record runs of commit 975e2b1
+(`runs/signoff.csv`), and the release run of 2101226 rebuilt the same layouts and measured the same
+figures, in both modes, `func` and `shift`, at the ss, tt and ff corners with extracted parasitics. The
+SRAMs have typical-only views, so their timing and power figures are estimates.
 
 | Target (specification) | Limit | Frozen layout | ECO layout |
 |---|---|---|---|
