@@ -14,7 +14,16 @@ foreach lib $env(SYNTH_MACRO_LIBS) { read_liberty $lib }
 read_lef $env(SYNTH_TECH_LEF)
 read_lef $env(SYNTH_CELL_LEF)
 foreach lef $env(SYNTH_MACRO_LEFS) { read_lef $lef }
-set_dont_use $env(SYNTH_DONT_USE)
+# A grade on the updated kit also bars the cells that the update bans, read from a file of names.
+set dont_use $env(SYNTH_DONT_USE)
+if {[info exists env(SYNTH_DONT_USE_FILE)] && $env(SYNTH_DONT_USE_FILE) ne ""} {
+  set stream [open $env(SYNTH_DONT_USE_FILE)]
+  set banned [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+  close $stream
+  if {[llength $banned] == 0} { error "no cell names in $env(SYNTH_DONT_USE_FILE)" }
+  lappend dont_use {*}$banned
+}
+set_dont_use $dont_use
 
 # Keep registers by name
 # Registers stay as written, also constant and equal ones, and never hold their complement, so that the
