@@ -9,3 +9,4 @@ include verify.mk
 include kit.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/fast.mk

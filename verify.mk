@@ -43,7 +43,7 @@ four-state-bad:
 .PHONY: own-checks
 # Own checks of both layouts, which sign-off runs beside its own
 OWN_CHECKS := scan-sim scan-sim-eco four-state check-floorplan-final unit-sizes kit-update-check power-sources-check \
-	eco-banned-check eco-macros-check eco-moves-check twiddle-check
+	eco-banned-check eco-macros-check eco-moves-check twiddle-check fast-checks
 own-checks: $(OWN_CHECKS)
 signoff: own-checks
 

@@ -2,8 +2,14 @@
 
 # Clocks
 # reg_clk is core_clk divided by two outside the block; both rise together, and they are timed as one synchronous pair.
-create_clock -name core_clk -period 12.82 [get_ports core_clk]
-create_clock -name reg_clk -period 25.64 -waveform {0 12.82} [get_ports reg_clk]
+# The core period is the grade's: 12.82 ns (78 MHz) unless SPX_CORE_PERIOD names another, 10.0 ns for the fast grade.
+if {[info exists ::env(SPX_CORE_PERIOD)]} {
+  set core_period $::env(SPX_CORE_PERIOD)
+} else {
+  set core_period 12.82
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports reg_clk]
 set_clock_uncertainty -setup 0.38 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -77,5 +83,5 @@ if {[info exists ::spx_scan_free] && $::spx_scan_free} {
 # North asynchronous resets
 # Each reset is released through a two-stage synchroniser in its own domain, so only a bound on the wire to
 # the first stages is kept, and no hold check.
-set_max_delay 12.82 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -1,7 +1,25 @@
 # Implementation flow through placement
 
 DESIGN := spx
+# Grade: base (78 MHz, the frozen block and its kit-update ECO) or fast (100 MHz on the updated kit)
+GRADE ?= base
+ifeq ($(GRADE),base)
 BUILD ?= build/$(DESIGN)
+CORE_PERIOD := 12.82
+else ifeq ($(GRADE),fast)
+BUILD ?= build/$(DESIGN)-fast
+CORE_PERIOD := 10.0
+else
+$(error GRADE is base or fast, not $(GRADE))
+endif
+KIT_BUILD ?= build/kit
+# Sign-off variant of the grade's layout
+# The fast grade keeps the frozen 78 MHz layout's outline and pins, so its sign-off reads that layout too.
+FROZEN_BUILD ?= build/$(DESIGN)
+SIGNOFF_GRADE := $(if $(filter fast,$(GRADE)),-D variant=fast -D fast_build=$(BUILD) -D kit_build=$(KIT_BUILD))
+SIGNOFF_BUILD := $(if $(filter fast,$(GRADE)),$(FROZEN_BUILD),$(BUILD))
+GRADE_KIT_FILES := $(addprefix $(KIT_BUILD)/,sky130_fd_sc_hd.tlef rules.openrcx.sky130A.min.calibre \
+	rules.openrcx.sky130A.nom.calibre rules.openrcx.sky130A.max.calibre setRC.tcl banned_cells.txt)
 RTL_DIR ?= rtl
 RTL ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 TAPS ?=
@@ -35,7 +53,10 @@ INSERTED_OUTPUTS := scan_out
 # Flow sources
 FLOW_LIB_DIR := flow/lib
 FLOW_BLOCK_DIR := flow/$(DESIGN)
-FLOW_TCL := $(filter-out $(FLOW_BLOCK_DIR)/eco.tcl,$(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl)))
+# The ECO's and the fast grade's settings and the updated kit's are read only where they apply.
+FLOW_GRADE_TCL := $(addprefix $(FLOW_BLOCK_DIR)/,eco.tcl fast.tcl kit.tcl)
+FLOW_TCL := $(filter-out $(FLOW_GRADE_TCL),$(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))) \
+	$(if $(filter fast,$(GRADE)),$(FLOW_BLOCK_DIR)/fast.tcl $(FLOW_BLOCK_DIR)/kit.tcl)
 # The clock tree's own settings are read from the clock stage on, so placement does not wait on them.
 PLACE_TCL := $(filter-out $(FLOW_BLOCK_DIR)/clock.tcl,$(FLOW_TCL))
 FUNC_SDC := constraints/func.sdc
@@ -54,20 +75,34 @@ $(HASH)/%.sha: % FORCE
 # Settings files, rewritten only when a setting changes
 write_setting = $(shell mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
+# The fast grade synthesizes for the updated kit: its technology LEF, and its banned cells kept out.
+ifeq ($(GRADE),fast)
+SYNTH_TECH_LEF := $(KIT_BUILD)/sky130_fd_sc_hd.tlef
+SYNTH_KIT_FILES := $(GRADE_KIT_FILES)
+SYNTH_DONT_USE_FILE := $(KIT_BUILD)/banned_cells.txt
+FLOW_GRADE_ENV := FLOW_GRADE=fast FLOW_KIT=$(KIT_BUILD)
+else
+SYNTH_TECH_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef
+SYNTH_KIT_FILES :=
+SYNTH_DONT_USE_FILE :=
+FLOW_GRADE_ENV :=
+endif
 SYNTH_SETTINGS := $(BUILD)/settings/synth.txt
-$(call write_setting,$(SYNTH_SETTINGS),"$(RTL)" "$(DESIGN_PARAMETERS)" "$(SYNTH_DONT_USE)" "$(SYNTH_CLOCK_GATE)" "$(LIB_SLOW)" "$(MACRO_LIBS)")
+$(call write_setting,$(SYNTH_SETTINGS),"$(RTL)" "$(DESIGN_PARAMETERS)" "$(SYNTH_DONT_USE)" "$(SYNTH_CLOCK_GATE)" "$(LIB_SLOW)" "$(MACRO_LIBS)" \
+	"$(GRADE)" "$(CORE_PERIOD)")
 
 SYNTH_ENV := SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(BUILD)/1_synth.v SYNTH_REPORTS=$(BUILD)/reports/synth \
 	SYNTH_STAGES=$(BUILD)/synth_stages SYNTH_THREADS=$(THREADS) SYNTH_LIB_SLOW="$(LIB_SLOW)" \
-	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_DONT_USE_FILE=$(SYNTH_DONT_USE_FILE) \
 	SYNTH_CELL_LEF=$(KIT_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
 	SYNTH_MACRO_LEFS="$(foreach master,$(MACRO_MASTERS),$(SRAM_DIR)/lef/$(master).lef)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	SYNTH_PARAMETERS="$(DESIGN_PARAMETERS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff
+	SYNTH_PARAMETERS="$(DESIGN_PARAMETERS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SPX_CORE_PERIOD=$(CORE_PERIOD)
 
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
 	FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(BUILD)/1_synth.v \
-	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SPX_CORE_PERIOD=$(CORE_PERIOD) $(FLOW_GRADE_ENV)
 
 # Print the end of a failed log
 run_logged = $(1) || { tail -n 30 $(2); echo "flow: failed, see $(2)"; exit 1; }
@@ -87,7 +122,7 @@ $(VIEW_FILES) &: $(call hash,flow/scripts/macro_views.py)
 	python3 flow/scripts/macro_views.py $(SRAM_DIR) $(VIEWS) $(MACRO_MASTERS)
 
 # Synthesis
-$(BUILD)/1_synth.v: $(call hash,$(RTL) $(FUNC_SDC) tools/synth.tcl) $(SYNTH_SETTINGS)
+$(BUILD)/1_synth.v: $(call hash,$(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_KIT_FILES)) $(SYNTH_SETTINGS)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports/synth
 	@echo "flow: synthesis of $(DESIGN) $(DESIGN_PARAMETERS)"
 	@$(call run_logged,$(SYNTH_ENV) $(synth_command) > $(BUILD)/logs/1_synth.log 2>&1,$(BUILD)/logs/1_synth.log)
@@ -168,12 +203,13 @@ $(BUILD)/6_final.png: $(call hash,$(BUILD)/6_final.def flow/scripts/image.tcl)
 # Whole sign-off of the routed design
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
-SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml signoff/pending tb/pending) design.json \
+SIGNOFF_INPUTS := $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml signoff/pending tb/pending) design.json design_fast.json \
 	constraints/func.sdc constraints/shift.sdc $(RTL) $(shell find tb model tests -type f -not -path '*/__pycache__/*' 2>/dev/null)
 signoff: $(BUILD)/signoff.verdict
-$(BUILD)/signoff.verdict: $(call hash,$(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(SIGNOFF_INPUTS))
+$(BUILD)/signoff.verdict: $(call hash,$(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.gds $(SIGNOFF_INPUTS) \
+	$(SIGNOFF_BUILD)/6_final.def)
 	@echo "flow: sign-off of the routed design in $(SIGNOFF_OUT)"
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -D build=$(BUILD) $(SIGNOFF_DEFS) \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_DEFS) \
 		| tee $(BUILD)/logs/signoff.log
 	@tail -n 1 $(BUILD)/logs/signoff.log | grep -E "^SIGNOFF (PASS|OPEN)" > $@
 
@@ -185,11 +221,11 @@ $(BUILD)/3_place.png: $(call hash,$(BUILD)/3_place.def flow/scripts/image.tcl)
 
 # Constraints and taps of the placed design, by the sign-off tool
 early: $(BUILD)/early/report.json
-$(BUILD)/early/report.json: $(call hash,$(BUILD)/3_place.def $(SIGNOFF_CONFIG) signoff/base.toml signoff/power.toml \
+$(BUILD)/early/report.json: $(call hash,$(BUILD)/3_place.def $(SIGNOFF_CONFIG) $(wildcard signoff/*.toml) \
 	constraints/func.sdc constraints/shift.sdc)
 	@echo "flow: early sign-off of the placed design"
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early \
-		-D build=$(BUILD) $(SIGNOFF_DEFS) | tee $(BUILD)/logs/early.log
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE) -j $(THREADS) --early $(BUILD)/3_place.def --out $(BUILD)/early \
+		-D build=$(SIGNOFF_BUILD) $(SIGNOFF_DEFS) | tee $(BUILD)/logs/early.log
 	@tail -n 1 $(BUILD)/logs/early.log | grep -q "SIGNOFF PARTIAL"
 
 # Equivalence of the placed netlist with the RTL
@@ -244,3 +280,12 @@ flow-ci: place equiv early check-floorplan check-floorplan-fault image
 paths: $(TIMING_REPORTS)
 	python3 scripts/path_classes.py --report $(BUILD)/reports/6_final.func.slow.worst_setup.rpt --def $(BUILD)/6_final.def --count 20
 	python3 scripts/path_classes.py --report $(BUILD)/reports/6_final.func.fast.worst_hold.rpt --def $(BUILD)/6_final.def --count 20
+
+# Worst setup path of each class at the slow corner, placed and routed
+.PHONY: classes
+CLASS_REPORTS := $(foreach stage,3_place 6_final,$(BUILD)/reports/$(stage).classes.txt)
+classes: $(CLASS_REPORTS)
+$(BUILD)/reports/%.classes.txt: $(call hash,$(BUILD)/%.odb constraints/func.sdc $(FLOW_TCL) flow/scripts/classes.tcl)
+	@$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$* FLOW_MODE_SDC=constraints/func.sdc \
+		$(call pnr_command,$(THREADS),$(BUILD)/logs/$*.classes.log,flow/scripts/classes.tcl) > /dev/null 2>&1,$(BUILD)/logs/$*.classes.log)
+	@cat $@

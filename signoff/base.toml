@@ -1,5 +1,10 @@
 # Frozen design variant
 
+# The 78 MHz grade
+[vars]
+design_file = "design.json"
+core_period = "12.82"
+
 [files]
 synth = "$build/1_synth.v"
 def = "$build/6_final.def"

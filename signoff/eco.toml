@@ -1,5 +1,10 @@
 # Kit-update ECO variant
 
+# The 78 MHz grade
+[vars]
+design_file = "design.json"
+core_period = "12.82"
+
 [files]
 synth = "$build/1_synth.v"
 def = "$eco_build/7_eco.def"

@@ -9,15 +9,17 @@ related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
 variant = "base"
-design_file = "design.json"
 build = "build/spx"
 eco_build = "build/spx-eco"
+fast_build = "build/spx-fast"
 kit_build = "build/kit"
 
 # Timing modes
+# The functional constraints take the grade's core period from the variant.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPX_CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"

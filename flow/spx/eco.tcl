@@ -1,15 +1,7 @@
 # spx kit-update ECO settings
 
 # Updated kit
-set kit_dir $env(FLOW_KIT)
-set tech_lef $kit_dir/sky130_fd_sc_hd.tlef
-set rc_script $kit_dir/setRC.tcl
-set extraction_rules [dict create \
-  slow $kit_dir/rules.openrcx.sky130A.max.calibre \
-  fast $kit_dir/rules.openrcx.sky130A.min.calibre]
-set stream [open $kit_dir/banned_cells.txt]
-set banned_cells [lsearch -all -inline -not [split [read $stream] "\n"] {}]
-close $stream
+source [file join [file dirname [info script]] kit.tcl]
 
 # Replacements
 # Buffers and inverters take the drive-2 cell of their own kind. xor3 and xnor3 are split into two

@@ -110,3 +110,9 @@ set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 set extraction_rules [dict create \
   slow $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   fast $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Grade
+# The fast grade's settings follow the 78 MHz grade's and change what they name.
+if {[info exists env(FLOW_GRADE)] && $env(FLOW_GRADE) ne "base"} {
+  source [file join [file dirname [info script]] $env(FLOW_GRADE).tcl]
+}

@@ -1,0 +1,98 @@
+# Worst setup paths by class at the slow corner
+
+set block_dir $env(FLOW_BLOCK_DIR)
+source $env(FLOW_LIB_DIR)/common.tcl
+source $block_dir/setup.tcl
+if {[info exists env(FLOW_ECO)]} { source $block_dir/eco.tcl }
+set stage $env(FLOW_STAGE)
+set reports [file join $env(FLOW_BUILD) reports]
+file mkdir $reports
+set output [file join $reports $stage.classes.txt]
+
+# Read the slow corner
+read_physical_views
+foreach master $macro_masters { read_liberty [macro_view $master lib] }
+read_liberty [dict get $corner_libs slow]
+read_db [file join $env(FLOW_BUILD) $stage.odb]
+
+# Parasitics: estimated from placement before routing, extracted after it
+# Before the tree is built the clocks are ideal, as the flow times them; scan enable is held low, as in
+# the functional sign-off mode.
+if {$stage in {2_floorplan 3_place}} {
+  source $rc_script
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file [dict get $extraction_rules slow]
+  write_spef [file join $reports $stage.classes.spef]
+  read_spef [file join $reports $stage.classes.spef]
+  set ::clock_tree_built 1
+}
+set ::spx_scan_free 0
+read_sdc $env(FLOW_MODE_SDC)
+
+# Class of one path, from its ends
+proc path_class {start end end_clock} {
+  set end_cell [lindex [split $end /] 0]
+  set end_pin [lindex [split $end /] end]
+  if {$end_pin eq "GATE"} { return "clock gate enables" }
+  if {$end_pin in {RESET_B SET_B}} { return "reset recovery" }
+  if {$start in {res_tready spur_ready}} { return "ready inputs" }
+  if {[regexp {^(ref_|obs_)} $start]} { return "west inputs" }
+  if {[regexp {^(res_t|spur_data|spur_valid)} $end]} { return "east outputs" }
+  if {[regexp {^(s_axil_|irq)} $start] || [regexp {^(s_axil_|irq)} $end]} { return "register interface ports" }
+  if {[regexp {^scan_} $start] || [regexp {^scan_} $end]} { return "scan ports" }
+  if {[regexp {/dout[01]} $start]} { return "macro read data" }
+  if {[regexp {u_macro/} $end]} { return "macro inputs" }
+  if {$end_clock eq "reg_clk"} { return "register interface (reg_clk)" }
+  foreach {pattern name} {
+    {^u_fir\.product}  "filter products"
+    {^u_fir\.bank_sum} "filter bank sums"
+    {^u_fir\.}         "filter, other"
+    {^u_lms\.}         "LMS update"
+    {^u_power\.}       "power pass"
+    {^u_fft\.}         "FFT butterfly and control"
+    {^u_correlator\.}  "correlator"
+    {^u_peak\.}        "peak search"
+    {^u_spur_out\.}    "spur link"
+    {^u_residual_out\.} "residual link"
+    {^u_delay_buffer\.} "delay buffer"
+    {^u_control\.}     "control"
+    {^u_input\.}       "input registers"
+  } {
+    if {[regexp $pattern $end_cell]} { return $name }
+  }
+  return "other"
+}
+
+# Worst path into every endpoint, grouped by class
+log_step "classes of $stage: timing every endpoint"
+set worst [dict create]
+set counts [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {$path eq ""} continue
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  # The clock comes as its name, and as a null object where the check has no clock.
+  set end_clock [get_property $path endpoint_clock]
+  if {[string match {_0000000000000000_*} $end_clock]} { set end_clock "" }
+  set class [path_class $start $end $end_clock]
+  dict incr counts $class
+  if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+    dict set worst $class [list $slack $start $end]
+  }
+}
+if {[dict size $worst] == 0} {
+  error "no timed endpoint found in $stage"
+}
+
+# Write the table, worst class first
+set stream [open $output w]
+puts $stream [format "%-30s %9s %9s  %s" class endpoints slack_ns "worst path"]
+foreach {class entry} [lsort -stride 2 -index {1 0} -real [dict get $worst]] {
+  lassign $entry slack start end
+  puts $stream [format "%-30s %9d %9.3f  %s -> %s" $class [dict get $counts $class] $slack $start $end]
+}
+close $stream
+log_step "classes of $stage in $output"
+puts [read [open $output]]
