@@ -289,3 +289,10 @@ $(BUILD)/reports/%.classes.txt: $(call hash,$(BUILD)/%.odb constraints/func.sdc 
 	@$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$* FLOW_MODE_SDC=constraints/func.sdc \
 		$(call pnr_command,$(THREADS),$(BUILD)/logs/$*.classes.log,flow/scripts/classes.tcl) > /dev/null 2>&1,$(BUILD)/logs/$*.classes.log)
 	@cat $@
+
+# The same at the routed stage with the sign-off's slow-corner parasitics
+$(BUILD)/reports/6_final.classes.signoff.txt: $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	$(call hash,$(BUILD)/6_final.odb constraints/func.sdc $(FLOW_TCL) flow/scripts/classes.tcl)
+	@$(call run_logged,$(FLOW_ENV) FLOW_STAGE=6_final FLOW_MODE_SDC=constraints/func.sdc FLOW_SPEF=$< \
+		$(call pnr_command,$(THREADS),$(BUILD)/logs/6_final.classes.signoff.log,flow/scripts/classes.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.classes.signoff.log)
+	@cat $@

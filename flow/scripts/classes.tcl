@@ -18,9 +18,14 @@ read_db [file join $env(FLOW_BUILD) $stage.odb]
 # Parasitics: estimated from placement before routing, extracted after it
 # Before the tree is built the clocks are ideal, as the flow times them; scan enable is held low, as in
 # the functional sign-off mode.
+# A routed stage may take the sign-off's own parasitics instead (FLOW_SPEF).
 if {$stage in {2_floorplan 3_place}} {
   source $rc_script
   estimate_parasitics -placement
+} elseif {[info exists env(FLOW_SPEF)]} {
+  read_spef $env(FLOW_SPEF)
+  set output [file join $reports $stage.classes.signoff.txt]
+  set ::clock_tree_built 1
 } else {
   extract_parasitics -ext_model_file [dict get $extraction_rules slow]
   write_spef [file join $reports $stage.classes.spef]
@@ -45,10 +50,14 @@ proc path_class {start end end_clock} {
   if {[regexp {u_macro/} $end]} { return "macro inputs" }
   if {$end_clock eq "reg_clk"} { return "register interface (reg_clk)" }
   foreach {pattern name} {
-    {^u_fir\.product}  "filter products"
-    {^u_fir\.bank_sum} "filter bank sums"
+    {^u_fir\.res_data} "loop t+1: residual"
+    {^u_lms\.step_}    "loop t+2: LMS step"
+    {^u_lms\.coef_}    "loop t+3: coefficients"
+    {^u_fir\.sample}   "loop t+3: regressor"
+    {^u_fir\.product}  "loop t+4..7: products"
+    {^u_fir\.bank_}    "loop t+5..8: bank sums"
     {^u_fir\.}         "filter, other"
-    {^u_lms\.}         "LMS update"
+    {^u_lms\.}         "LMS, other"
     {^u_power\.}       "power pass"
     {^u_fft\.}         "FFT butterfly and control"
     {^u_correlator\.}  "correlator"
