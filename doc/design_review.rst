@@ -276,3 +276,135 @@ found there and its fix in release 1.1.
        capacitance slows the long branches most, about 0.02 ns. Release 1.1 measures 0.27 ns frozen and
        0.29 ns after the ECO.
      - Sign-off ``clock_skew_ns`` of both variants, recorded in runs/signoff.csv
+
+Speed grade review
+------------------
+
+The 100 MHz grade was reviewed for budget faults twice. Rows S1 to S6 come from the review of the
+grade's first plan, before any trial. Rows B1 to B10 come from a second review of the plan's section
+Speed grade, with only the specification and the plan to hand. Slacks are those of the fast grade's
+sign-off timing at ss (run record *Speed grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A shorter multiply or bank-sum stage would split a loop stage: the error of sample n acts on
+       y(n + 2) through eight stages in eight cycles, and holding the residual a cycle makes the
+       latency 7, which the testbench rejects.
+     - Serious
+     - No loop stage is split; each meets the register stage's budget by structure (plan, section
+       Speed grade). The loop meets as released with synthesis at 10 ns: worst loop stage +0.58 ns
+       (LMS step), products +0.68 ns, bank sums +0.67 ns.
+     - Trial placement at 10 ns with the loop stages by class (``make fast-classes``); the testbench
+       on the RTL and on both fast netlists (sign-off ``bench`` and ``gatesim`` of ``spx-fast``)
+   * - S2
+     - The release 1.1 model needs 6.93 ns of setup at ss on ``s_axil_araddr`` on the updated kit,
+       which at 50 MHz leaves -0.05 ns.
+     - Serious
+     - Registering the word address at the handshake was planned. The fast layout, synthesized at
+       20 ns on ``reg_clk``, meets ``s_axil_araddr`` to ``s_axil_rdata`` with 1.65 ns in flat timing,
+       so the read path is unchanged. The fast models' setup on the AXI4-Lite inputs is given in the
+       hand-off notes.
+     - Sign-off setup of the ``reg_clk`` input paths of ``spx-fast``; the ``registers`` bench run;
+       ``make views`` (models against flat timing)
+   * - S3
+     - ``res_tready`` to its output register's enable used about 4 ns at ss on the 78 MHz layout
+       against 3.22 ns, and a clock gate's enable needs up to 0.44 ns of setup and sees an earlier
+       clock. ``spur_ready`` also reaches enable flops of the spur link.
+     - Serious
+     - Budgeted at about 2 ns to the gates (plan table). Met as placed: ``res_tready`` and
+       ``spur_ready`` reach their gates with 0.71 and 0.68 ns and their plain flops with 0.73 ns or
+       more, so the gates are not moved to the pins. ``spur_ready`` still reaches three enable flops
+       (0.85 ns or more), which the plan lists.
+     - Port-path slack of both ready inputs at ss, placed and at sign-off (run record *Speed grade*)
+   * - S4
+     - The delay buffer's port gate takes the acceptance logic that fed ``csb0`` with 3.27 ns at
+       78 MHz; with the gate's lead and setup and 12% more wire capacitance it could go negative.
+     - Moderate
+     - Gate-enable endpoints listed apart. The delay buffer's port gates meet with 1.64 ns, so the
+       acceptance logic is shared as before.
+     - Clock gate enables in the trial's and the sign-off's class tables
+   * - S5
+     - One extra stage in the power pass would put bin b's write on bin b + 3's read edge at port 0.
+     - Moderate
+     - No stage was added. A stage added later comes in pairs or moves the reads to port 1 (plan,
+       section Speed grade).
+     - ``accumulate`` and ``fft_tones`` bench runs, bit-exact at 10 ns
+   * - S6
+     - Paths that end at a clock gate's enable lose about 1 ns to the gate's lead and setup.
+     - Moderate
+     - Gate-enable endpoints budgeted apart (about 7.0 ns, 2 ns for the ready inputs).
+     - As S4
+   * - B1
+     - The register stage's 8.6 ns left out the derate that the row names: 10 - 0.38 - 0.7 - 0.35 =
+       8.57 ns, and 8.57 / 1.05 = 8.2 ns. The scan flop's setup was 0.18 ns in one section and
+       0.35 ns in another.
+     - Moderate
+     - Stage budget 8.2 ns (10.8 ns at 78 MHz) after the derate; the setup is 0.35 ns, of which the
+       scan multiplexer adds 0.18 ns; the gate-enable row re-derived to 7.0 ns.
+     - Sign-off slack by class (run record *Speed grade*)
+   * - B2
+     - The crossing between ``core_clk`` and ``reg_clk`` was budgeted as a full cycle, but the two
+       trees share no path, so the derate on both insertions (about 0.25 ns at ss, 0.09 ns at ff) and
+       their offset stay in, and an offset between the two pins was not budgeted.
+     - Moderate
+     - Crossing budgeted as a stage less about 0.35 ns; hold between the clocks carries the derate and
+       offset; the SoC keeps the two clock pins within 0.1 ns (plan and hand-off notes).
+     - Sign-off setup and hold of ``spx-fast`` (worst crossing setup +0.62 ns)
+   * - B3
+     - The IR bound of 1.28 times the sign-off drop does not show the 3% limit: a drop of 2.6% would
+       give 3.3%.
+     - Moderate
+     - The notes give the measured drop and the bound in figures (hand-off notes, fast grade).
+     - Sign-off ``ir`` of ``spx-fast``
+   * - B4
+     - The fast netlist fills 47% of the core, above the 46% at which the outline was sized and
+       outside the floorplan's band of 45 to 46.5%.
+     - Minor
+     - The outline stays the 78 MHz block's; for the fast grade the utilisation is reported and the
+       floorplan stops only outside 40 to 60% (plan, section Speed grade).
+     - ``make fast-check-floorplan``; sign-off ``placement`` figures
+   * - B5
+     - The products stage went from -0.03 ns placed to +0.68 ns at sign-off, and the plan put the gain
+       down to the clock tree, whose skew is only about 0.4 ns.
+     - Minor
+     - The plan names the post-tree repair and the extraction difference too, and says that the
+       shares were not separated; the fast tree's figures are given.
+     - Trial and routed class tables (run record *Speed grade*)
+   * - B6
+     - "At least 0.52 ns" did not match the table's minimum of 0.58 ns.
+     - Minor
+     - Text corrected to 0.58 ns, the sign-off's worst setup slack.
+     - Sign-off ``setup_slack_ns`` of ``spx-fast``
+   * - B7
+     - The budgets section said that the ready inputs drive only the gates, while the speed grade
+       table and text name plain and enable flops too.
+     - Minor
+     - Text corrected; the 6.4 ns input budget of the ready inputs is the specification's.
+     - As S3
+   * - B8
+     - Port rows left out the port registers' offset from the mean (port skew) and the derate, and
+       the macro clock offset was 0.1 ns in one section and 0.2 ns in another.
+     - Minor
+     - Port rows carry port skew and derate; the macro offset is about 0.1 ns (0.13 ns at most in the
+       fast layout).
+     - Sign-off ``clocks`` of ``spx-fast`` (port skew 0.22 ns)
+   * - B9
+     - The clock section gave 0.7 mm of repeated wire as 0.4 ns; at 0.75 ns/mm it is 0.53 ns.
+     - Minor
+     - Corrected to about 0.5 ns.
+     - None needed (arithmetic)
+   * - B10
+     - With ``res_tready`` low for two cycles a residual would leave at t + 8, so a fixed latency of 6
+       needs a condition.
+     - Minor
+     - The latency is stated for a delivered sample with ``res_tready`` high; a residual that the link
+       cannot take is dropped and counted, as the interface defines.
+     - ``backpressure`` bench run

@@ -10,8 +10,9 @@ are reported as spur records.
 
 The block is one flat level, ``spx``, on sky130hd: about 38,000 standard cells and seven SRAM
 macros at 78 MHz. It is closed on the installed kit first and then takes the kit update by ECO on
-the frozen routed database. Nothing is hardened separately, so the sign-off timing of ``spx`` is
-the flat timing of the whole block. The ports, registers and the outcome of every request that can
+the frozen routed database. A faster grade of the same RTL runs at 100 MHz on the updated kit in the
+same outline (section Speed grade). Nothing is hardened separately, so the sign-off timing of ``spx``
+is the flat timing of the whole block. The ports, registers and the outcome of every request that can
 meet another are given in *Burford-SPX interface*.
 
 Clocks, resets and modes
@@ -25,11 +26,11 @@ Clocks, resets and modes
      - Scan shift
      - Use
    * - ``core_clk``
-     - 78 MHz, 12.82 ns
+     - 78 MHz, 12.82 ns (fast grade 100 MHz, 10.00 ns)
      - 20 MHz, 50 ns
      - every datapath unit, the macros, both stream interfaces
    * - ``reg_clk``
-     - 39 MHz, 25.64 ns
+     - 39 MHz, 25.64 ns (fast grade 50 MHz, 20.00 ns)
      - 20 MHz, 50 ns
      - AXI4-Lite slave, register file, interrupt
 
@@ -37,7 +38,7 @@ Clocks, resets and modes
 edges coincide with every other rising edge of ``core_clk``. The constraints declare it on its own
 port, edge-aligned with ``core_clk`` at twice the period, and the two clocks are timed together as
 synchronous. No data synchronizer sits between them, and every path between them is a timed
-single-cycle path of 12.82 ns.
+single-cycle path of one core period.
 
 Every crossing is a level or a toggle, never a one-cycle pulse, because a ``reg_clk`` edge sees
 only every other core edge. A core event (an error, the end of a correlator sweep, a report) sets a
@@ -345,8 +346,9 @@ nets and 10% on the typical-only macros, and a scan flop costs about 0.18 ns at 
 16x16 multiply therefore takes a whole stage and is registered before any add. West inputs arrive
 5.8 ns into the cycle and leave about 6 ns inside the block, so they are registered next to their pins.
 East outputs come straight from flops next to their pins and must arrive by 6.4 ns before the edge.
-The ready inputs of the two east links arrive 6.4 ns into the cycle and drive only the load enables
-of the output registers, through their clock gates. AXI4-Lite ports have 10.3 ns outside on each side of a 25.64 ns cycle, which
+The ready inputs of the two east links arrive 6.4 ns into the cycle (the link's own budget, which the
+specification's limits give the ready inputs too) and drive the output registers' clock gates, the
+valid flops and three enable flops of the spur link. AXI4-Lite ports have 10.3 ns outside on each side of a 25.64 ns cycle, which
 leaves about 15 ns inside. Hold uses 50 ps of uncertainty at ss and ff.
 
 The kit update adds 12% capacitance per unit length on met1 to met4 after closure. The frozen
@@ -462,7 +464,7 @@ Clock tree
 Both trees start at the clock pins in the north channel. From there the longest way to a register is
 about 1,000 um south to the band and 1,500 um along it to the east or west end, 2.5 mm in all, against
 3.2 mm from the pins' first place at x = 850 um. At roughly 0.75 ns of repeated wire per millimetre at
-ss that is worth about 0.4 ns of insertion.
+ss the 0.7 mm saved is worth about 0.5 ns of insertion.
 
 The tree builder clusters the sinks under leaf drivers up to the fanout limit of 24 and sizes every
 cell by its load. It takes only clock buffers and inverters of drive 2 and up, and plain buffers and
@@ -557,3 +559,174 @@ workload (run record *Power recovery*).
 Every gate's enable is timed to the gate's clock pin, which the tree places ahead of the registers
 behind the gate. The ready inputs of the east links reach the spur queue, spur link and east residual
 gates with more than 2 ns of setup slack at ss.
+
+Speed grade
+-----------
+
+A second grade of the block runs ``core_clk`` at 10.00 ns (100 MHz) at ss, 1.60 V, 100 C, and
+``reg_clk`` at 20.00 ns, still divided by two from the core clock's source and timed as synchronous.
+Scan shift stays at 50 ns. One sample every four core cycles is then 25 Msps, and everything counted
+in core cycles is as in the 78 MHz grade: observation to residual in 6 cycles for every sample, an LMS
+error in the coefficients in use after 2 cycles, 4,096 cycles per spectrum. The residual latency is
+that of a delivered sample with ``res_tready`` high, as in the 78 MHz grade, and a residual that the
+east link cannot take is dropped and counted (*Burford-SPX interface*). Every residual, spectrum
+and report is bit-exact with the reference model, and the testbench runs unchanged on the RTL and on
+both grades' netlists.
+
+The fast grade is the sign-off variant ``fast`` of ``spx`` (``spx-fast``), built in ``build/spx-fast``
+by ``make fast``. It is a fresh implementation from the same RTL on the updated kit. The banned cells
+are kept out from synthesis on, and met1 to met4 carry the raised capacitance in placement, routing,
+extraction and sign-off. It drops into the 78 MHz block's place in the SoC: the die (3,039.68 x
+1,534.08 um), the pin shapes and the pin order are the frozen layout's, and so are the seven macro
+places. Grid, routing layers, scan, the clock gates and the IR limit are as above.
+
+**Budgets at 10 ns.** Uncertainty (0.38 ns setup, 50 ps hold), derates (5%, 10% on the typical-only
+macros) and the port budgets stay as absolute values, because the neighbours' delays do not shrink
+with this block's clock. A register stage keeps about 8.6 ns between launch and capture against about
+11.4 ns at 78 MHz, which the 5% late derate turns into about 8.2 ns (10.8 ns) of underated cell and
+wire delay. The setup of a scan flop at ss is about 0.35 ns, of which its scan multiplexer adds about
+0.18 ns. Port budgets count from the mean clock arrival at the registers, so the insertion delay
+cancels, but a port register clocked away from the mean loses its offset (port skew, 0.22 ns in the
+fast layout), and the derate applies inside. The last column is the worst setup slack of each class at
+ss in the fast grade's sign-off timing (run record *Speed grade*).
+
+.. list-table:: Setup budgets at ss
+   :header-rows: 1
+
+   * - Path
+     - Budget inside the block
+     - Derivation
+     - Worst slack
+   * - Register to register, ``core_clk``
+     - about 8.2 ns
+     - 10.00 less 0.38 uncertainty, about 0.7 ns clock to Q and 0.35 ns scan flop setup, then the 5%
+       derate
+     - +0.58 ns
+   * - West inputs to their registers
+     - about 3.0 ns
+     - 10.00 - 5.8 - 0.38 = 3.82 ns, less the flop's setup, the port skew and the derate
+     - +1.22 ns
+   * - East outputs from their registers
+     - 3.22 ns
+     - 10.00 - 6.4 - 0.38, for clock to Q, wire and the output buffer
+     - +0.68 ns
+   * - Ready inputs to plain flops
+     - about 2.9 ns
+     - 10.00 - 6.4 - 0.38 = 3.22 ns, less the flop's setup
+     - +0.73 ns
+   * - Ready inputs to their clock gates
+     - about 2 ns
+     - 3.22 ns less the gate's setup (0.33 ns for sdlclkp_4) and its earlier clock (0.9 ns ahead of
+       the register mean in the fast layout)
+     - +0.68 ns
+   * - Other clock gate enables
+     - about 7.0 ns
+     - a register stage less the gate's lead (0.7 to 0.9 ns) and its setup (0.3 to 0.5 ns)
+     - +1.64 ns
+   * - Macro read data to its register
+     - about 3.3 ns
+     - read data 0.45 ns after the falling edge at 5.0 ns (with the 10% derate), 0.38 uncertainty and
+       0.42 ns setup, less about 0.1 ns of macro clock offset (0.13 ns at most in the fast layout)
+       and the derate
+     - +2.05 ns
+   * - Registers to macro inputs
+     - a register stage less the macro's setup and clock offset
+     - as the first row
+     - +1.28 ns
+   * - AXI4-Lite inputs to ``reg_clk`` registers
+     - about 8.7 ns
+     - 20.00 - 10.3 - 0.38 = 9.32 ns, less the flop's setup (0.67 ns with the reset flop's D input)
+     - +1.65 ns
+   * - AXI4-Lite outputs and ``irq``
+     - 9.32 ns
+     - 20.00 - 10.3 - 0.38
+     - +6.2 ns
+   * - Between ``core_clk`` and ``reg_clk``
+     - a register stage less about 0.35 ns
+     - every ``reg_clk`` edge coincides with a core edge, so each crossing is a 10 ns path, but the
+       two trees share no path, so the derate on both insertions (about 0.25 ns) and their offset
+       stay in
+     - +0.62 ns
+   * - Reset recovery
+     - one core cycle
+     - from the synchronizer's last stage to every flop it resets
+     - +2.09 ns
+
+A path that ends at a clock gate's enable has about 1 ns less than a register stage, because the gate
+is clocked ahead of the registers behind it and needs its own setup, so those endpoints are budgeted
+and reported apart. Hold keeps 50 ps of uncertainty at every corner. Paths between the two clocks
+have no common clock path, so at ff a hold check between them also carries the derate on both
+insertions (about 0.09 ns) and the arrivals' offset (0.04 ns in release 1.1). The two clock pins must
+rise together: an offset at the pins takes from those paths' setup or hold. In the fast layout the
+worst setup slack between the clocks is 0.62 ns and the worst hold slack of the whole block is
+0.11 ns, so the SoC keeps the two pins within 0.1 ns of each other.
+
+**Canceller loop.** The loop has eight register stages in eight cycles and none can be split: the
+error of sample n acts on y(n + 2), and the testbench checks every residual at t + 6, so a stage held
+for a cycle would make the latency 7. Each stage must meet the register stage's budget by its
+structure. In the fast grade they do so as released, with the synthesis target at 10 ns.
+
+.. list-table:: Loop stages at 10 ns
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+     - Placed (ideal clocks)
+     - Sign-off
+   * - t + 1
+     - residual e(n), ``u_fir.res_data``
+     - +0.47 ns
+     - +0.88 ns
+   * - t + 2
+     - LMS step, ``u_lms.step_re`` and ``step_im``
+     - +0.20 ns
+     - +0.58 ns
+   * - t + 3
+     - coefficients, ``u_lms.coef_re`` and ``coef_im``
+     - +0.47 ns
+     - +0.70 ns
+   * - t + 3
+     - regressor shift, ``u_fir.sample``
+     - +3.68 ns
+     - +2.99 ns
+   * - t + 4 to t + 7
+     - products, ``u_fir.product``
+     - -0.03 ns
+     - +0.68 ns
+   * - t + 5 to t + 8
+     - bank sums, ``u_fir.bank_sum`` and ``bank_carry``
+     - +0.33 ns
+     - +0.67 ns
+
+The products' worst path starts at the control unit's slot phase and runs through the operand and
+sign selects into the 16 x 16 multiply. Placement times it with ideal clocks and before the repair
+that follows the tree. After the tree and that repair the flow read +0.55 ns over all paths, and the
+sign-off, whose extraction reads about 0.2 ns better than the flow's, +0.68 ns on this stage. How much
+of the gain came from the tree and how much from the repair was not separated. If a later change
+pushes the stage out, the plan is a registered copy of the slot phase beside each multiplier, then
+recoded multipliers and carry-save products, never another stage.
+
+**Changes by unit.** No unit needed a new structure. With the synthesis target at 10 ns, synthesis
+builds faster adders and multipliers (logic cells 35,408 to 42,631, +20%), and every class meets at
+sign-off with at least 0.58 ns. The stages outside the loop keep their schedules: the power pass still
+reads a bin at stage 3 and writes it at stage 8 on port 0, with bins two cycles apart, so a stage
+added there must come in pairs or move its reads to port 1. The FFT butterfly and the register reads
+keep theirs too. The three port paths of the review (*Burford-SPX design review*, S2 to S4) are met as
+built: the AXI4-Lite read address to ``s_axil_rdata`` with 1.65 ns, the ready inputs to their clock
+gates with 0.68 ns, and the delay buffer's port gates with 1.64 ns, so the word address is not
+registered at the handshake, the ready gates are not moved to the pins, and the delay buffer shares
+the acceptance logic as in the 78 MHz grade. ``spur_ready`` still reaches three enable flops of the
+spur link (``pending``, ``next_rank`` and ``report_busy``), with 0.85 ns or more.
+
+**Floorplan and clock tree.** Nothing moves: outline, pin shapes and order, macro places, the clock
+pins in the north channel and the tree settings are those of the 78 MHz grade, and no timing report
+asks for a macro to move. The fast netlist fills 47% of the fixed core after placement, above the
+46% at which the outline was sized. The outline is the 78 MHz block's and stays, so for the fast
+grade the utilisation is reported and the floorplan only stops outside 40 to 60%. The tree comes out
+with about 2.65 ns of insertion at ss, 0.41 ns of skew and 0.22 ns of port skew (fast record run).
+
+**Power and IR.** The macros draw about 7.7 mW each at 100 MHz against the 6 mW that the sign-off's
+IR analysis adds for each. The cells' currents in the fast grade's sign-off are already those of the
+workload at 100 MHz. Static drop is linear in the currents and every transfer resistance of the grid
+is positive, so raising the macro currents by 7.7 / 6 = 1.28 raises the drop by at most that factor,
+and 1.28 times the sign-off figure bounds it.
