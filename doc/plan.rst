@@ -729,4 +729,5 @@ with about 2.65 ns of insertion at ss, 0.41 ns of skew and 0.22 ns of port skew 
 IR analysis adds for each. The cells' currents in the fast grade's sign-off are already those of the
 workload at 100 MHz. Static drop is linear in the currents and every transfer resistance of the grid
 is positive, so raising the macro currents by 7.7 / 6 = 1.28 raises the drop by at most that factor,
-and 1.28 times the sign-off figure bounds it.
+and 1.28 times the sign-off figure bounds it. The fast grade's record run reads 0.43%, so the drop
+at 7.7 mW per macro stays under 0.55%, against the limit of 3%.
