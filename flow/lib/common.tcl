@@ -168,6 +168,76 @@ proc check_macros {} {
   log_step "macros: on the grid, inside the core and fixed"
 }
 
+# Stop at a port net that reaches far from its pin
+# Every signal port drives, or is driven by, one buffer beside its pin. A long port wire loses
+# transition that the block's timing models cannot carry, so the models would promise the top too much.
+proc check_port_nets {limit} {
+  set long {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $::clock_pins || $name in $::static_ports} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$iterm getAvgXY] found ix iy
+      if {!$found} { lassign [[$iterm getInst] getLocation] ix iy }
+      set far [expr {max($far, abs($ix - $x) + abs($iy - $y))}]
+    }
+    if {$far > [um $limit]} {
+      lappend long [format "%s (%.1f um)" [$bterm getName] [to_um $far]]
+    }
+  }
+  if {[llength $long]} {
+    error "[llength $long] port nets reach more than $limit um from their pins, such as [lrange $long 0 4]"
+  }
+  log_step "ports: every port net stays within $limit um of its pin"
+}
+
+# Put a buffer beside the pin of each input port whose net reaches far into the core
+proc buffer_far_inputs {limit cell} {
+  set core [[block] getCoreArea]
+  set inset [um 2.0]
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$name in $::clock_pins || $name in $::static_ports || [llength [$net getITerms]] == 0} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set far 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] ix iy
+      set far [expr {max($far, abs($ix - $x) + abs($iy - $y))}]
+    }
+    if {$far <= [um $limit]} continue
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - 4 * $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - 4 * $inset)}]
+    insert_buffer -net $name -buffer_cell $cell -location [list [to_um $x] [to_um $y]] \
+      -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  log_step "ports: $count input ports far from their loads buffered at the pin"
+}
+
+# Keep every signal port on its own buffer
+# Repair otherwise replaces some port buffers with buffers of its own deep inside the core.
+proc hold_port_nets {} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_pins} continue
+    lappend names [$net getName]
+  }
+  set_dont_touch $names
+  log_step "ports: [llength $names] port nets held against repair"
+}
+
 # Cut global routing capacity by layer
 proc set_route_adjustments {adjustments} {
   dict for {layer share} $adjustments {

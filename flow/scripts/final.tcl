@@ -14,6 +14,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 check_supplies
+if {$hold_port_buffers} { check_port_nets $port_net_limit }
 
 # Count what the router left
 set drc_report [file join $reports 6_final.drc.rpt]

@@ -23,6 +23,15 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Hold the ports where the grade asks for it
+# The timing-driven placement's rebuffering drives some port nets straight into the core, and
+# buffer_ports then leaves them alone, so those inputs get a buffer at the pin and every port net is
+# then kept from repair.
+if {$hold_port_buffers} {
+  buffer_far_inputs $port_net_limit $port_buffer_cell
+  hold_port_nets
+}
+
 # Legalise
 # Tie cells keep a site free on each side, where some neighbours break a poly rule.
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -32,6 +41,7 @@ global_connect
 check_macros
 check_supplies
 check_constraints
+if {$hold_port_buffers} { check_port_nets $port_net_limit }
 
 estimate_parasitics -placement
 report_stage 3_place
