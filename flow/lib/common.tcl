@@ -231,7 +231,8 @@ proc hold_port_nets {} {
   set names {}
   foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_pins} continue
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $::clock_pins || $name in $::static_ports} continue
     lappend names [$net getName]
   }
   set_dont_touch $names

@@ -89,8 +89,8 @@ set scan_reset_ports {core_rst_n reg_rst_n}
 set place_density 0.50
 set max_fanout 24
 # Where the ports are held, every port buffer sits beside its pin and a port net that reaches farther
-# stops the flow. test_mode is constant in every mode, so it has no timing to model and keeps its
-# unbuffered net. The 78 MHz grade keeps its frozen placement, in which three port nets reach 290 to
+# stops the flow. test_mode is constant in every mode, so it has no timing to model, and it is left to
+# repair, which buffers its net for slew. The 78 MHz grade keeps its frozen placement, in which three port nets reach 290 to
 # 330 um into the core.
 set hold_port_buffers 0
 set port_net_limit 50.0
