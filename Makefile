@@ -8,5 +8,5 @@ include flow/flow.mk
 include verify.mk
 include kit.mk
 include flow/eco.mk
-include flow/views.mk
 include flow/fast.mk
+include flow/views.mk

@@ -1,12 +1,14 @@
-# Hand-off views of the frozen and the ECO layout
+# Hand-off views of the frozen, the ECO and the fast layout
 
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
 VIEWS_THREADS ?= $(THREADS)
 VIEWS_FROZEN_OUT ?= $(BUILD)/views_out
 VIEWS_ECO_OUT ?= $(ECO_BUILD)/views_out
+VIEWS_FAST_OUT ?= $(FAST_BUILD)/views_out
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_ECO_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+VIEWS_FAST_SIGNOFF ?= $(FAST_SIGNOFF_OUT)
 VIEWS_CHECK := python3 scripts/views_check.py
 VIEWS_SCRIPTS := flow/scripts/views.tcl scripts/views_check.py
 READBACK_SCRIPTS := flow/scripts/views_readback.tcl scripts/views_check.py scripts/check_macros_frozen.py
@@ -16,9 +18,9 @@ VIEWS_UNANNOTATED ?= 0
 VIEWS_PLANT_PIN ?= s_axil_rdata[5]
 VIEWS_PLANT_OUTPUT ?= spur_valid
 
-.PHONY: views views-frozen views-eco views-readback-bad views-compare-bad
+.PHONY: views views-frozen views-eco views-fast views-readback-bad views-compare-bad
 
-views: views-frozen views-eco views-readback-bad views-compare-bad
+views: views-frozen views-eco views-fast views-readback-bad views-compare-bad
 
 # Views of one database: folder, database without its extension, environment, flow scripts, other inputs,
 # sign-off folder
@@ -144,6 +146,24 @@ $(eval $(call views_rules,$(VIEWS_ECO_OUT),$(ECO_BUILD)/7_eco,$(ECO_ENV),$(ECO_T
 views-frozen: $(VIEWS_FROZEN_OUT)/readback.txt
 views-eco: $(VIEWS_ECO_OUT)/readback.txt
 
+# Fast layout, in the environment that the fast grade's own flow runs in
+# The period repeats the one that flow/flow.mk sets for GRADE=fast. A make run with GRADE=fast has the fast
+# layout as its own BUILD, so the rules are made only from another grade to avoid defining them twice.
+FAST_VIEW_DIR := $(FAST_BUILD)/views
+FAST_VIEW_FILES := $(foreach master,$(MACRO_MASTERS),$(FAST_VIEW_DIR)/$(master).lib $(FAST_VIEW_DIR)/$(master).lef)
+FAST_VIEWS_TCL := $(FLOW_TCL) $(FLOW_BLOCK_DIR)/fast.tcl $(FLOW_BLOCK_DIR)/kit.tcl
+FAST_VIEWS_ENV := FLOW_BUILD=$(FAST_BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
+	FLOW_VIEWS=$(FAST_VIEW_DIR) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(FAST_BUILD)/1_synth.v FLOW_HOME=$(FLOW_HOME) \
+	PDK_ROOT=$(PDK_ROOT) SPX_CORE_PERIOD=10.0 FLOW_GRADE=fast FLOW_KIT=$(KIT_BUILD)
+ifneq ($(FAST_BUILD),$(BUILD))
+$(FAST_VIEW_FILES) &: $(call hash,flow/scripts/macro_views.py)
+	python3 flow/scripts/macro_views.py $(SRAM_DIR) $(FAST_VIEW_DIR) $(MACRO_MASTERS)
+
+$(eval $(call views_rules,$(VIEWS_FAST_OUT),$(FAST_BUILD)/6_final,$(FAST_VIEWS_ENV),$(FAST_VIEWS_TCL),$(FAST_VIEW_FILES) $(KIT_FILES),$(VIEWS_FAST_SIGNOFF)))
+endif
+
+views-fast: $(VIEWS_FAST_OUT)/readback.txt
+
 # Planted copy of the frozen views: folder, model to replace
 plant_views = rm -rf $(1) && mkdir -p $(1)/readback $(1)/logs && cd $(1) && \
 	for view in ../spx.* ../spx_*.lib ../work; do [ $$(basename $$view) = $(2) ] || ln -s $$view .; done && \
@@ -169,20 +189,27 @@ views-readback-bad: $(VIEWS_FROZEN_OUT)/readback.txt
 		tail -n 5 $(PLANTED)/logs/readback.log; echo "views-readback-bad: the readback failed for another reason"; exit 1; \
 	fi
 
-# The comparison with flat timing must fail on a fast-corner model with one output 0.2 ns late, and on nothing else
+# The comparison with flat timing must fail on a fast-corner model with one output 0.2 ns late, under every port
+# condition, and on nothing else
 PLANTED_DELAY := $(VIEWS_FROZEN_OUT)/planted-delay
+PLANTED_COMPARE := spx_ff_n40C_1v95.lib against flat timing at
 views-compare-bad: $(VIEWS_FROZEN_OUT)/readback.txt
 	@$(call plant_views,$(PLANTED_DELAY),spx_ff_n40C_1v95.lib)
 	$(VIEWS_CHECK) plant-delay $(VIEWS_FROZEN_OUT)/spx_ff_n40C_1v95.lib '$(VIEWS_PLANT_OUTPUT)' 0.2 \
 		$(PLANTED_DELAY)/spx_ff_n40C_1v95.lib
 	@$(call planted_readback,$(PLANTED_DELAY))
-	@if $(call planted_check,$(PLANTED_DELAY)); then \
+	@log=$(PLANTED_DELAY)/logs/readback.log; \
+	if $(call planted_check,$(PLANTED_DELAY)); then \
 		echo "views-compare-bad: the readback passed a model with $(VIEWS_PLANT_OUTPUT) 0.2 ns late"; exit 1; \
-	elif grep -F -A5 "FAIL spx_ff_n40C_1v95.lib against flat timing" $(PLANTED_DELAY)/logs/readback.log \
-		| grep -F "late clock-to-output of $(VIEWS_PLANT_OUTPUT) on" \
-		&& grep -F "1 failed (spx_ff_n40C_1v95.lib against flat timing)" $(PLANTED_DELAY)/logs/readback.log; then \
-		echo "views-compare-bad: the comparison failed as it should"; \
+	fi; \
+	conditions=$$(grep -c "^PASS spx_tt_025C_1v80.lib against flat timing at " $$log); \
+	caught=$$(grep -F -A1 "FAIL $(PLANTED_COMPARE) " $$log | grep -c -F "late clock-to-output of $(VIEWS_PLANT_OUTPUT) on"); \
+	failed=$$(grep -c "^FAIL" $$log); \
+	grep -F -A1 "FAIL $(PLANTED_COMPARE) " $$log | grep -v "^--"; \
+	if [ $$conditions -ge 4 ] && [ $$caught -eq $$conditions ] && [ $$failed -eq $$conditions ]; then \
+		echo "views-compare-bad: the comparison failed as it should, under all $$conditions port conditions"; \
 	else \
-		grep -A1 "^FAIL" $(PLANTED_DELAY)/logs/readback.log; tail -n 1 $(PLANTED_DELAY)/logs/readback.log; \
-		echo "views-compare-bad: the readback failed for another reason"; exit 1; \
+		grep -A1 "^FAIL" $$log; tail -n 1 $$log; \
+		echo "views-compare-bad: $$caught of $$conditions port conditions caught $(VIEWS_PLANT_OUTPUT), $$failed checks failed"; \
+		exit 1; \
 	fi

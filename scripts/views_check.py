@@ -27,11 +27,14 @@ MODES = ["func", "shift"]
 SHOWN = 5
 
 # Models against flat timing
-# Linear interpolation in the models' tables at the top's 0.1 ns transition and 20 fF load is off by up to 0.9%
-# of a clock-to-output delay and 3 ps of a check, and the two delay calculations differ by a few ps
-# (Burford-SPX hand-off notes, section Views).
+# The limit covers linear interpolation between the tables' index points at every port condition, measured at
+# up to 11.2 ps on a 0.66 ns setup (limit 11.6 ps) and 0.5 ps on a clock-to-output delay against flat timing
+# at the neighbouring index points. A model that is already off at its own index points, as the delay
+# calculation on a long port net can make it, fails.
 TOLERANCE_NS = 0.005
 TOLERANCE_FRACTION = 0.01
+TRANSITION_VARIABLES = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
+LOAD_VARIABLE = "total_output_net_capacitance"
 KINDS = {"setup": "setup", "hold": "hold", "output_late": "late clock-to-output",
          "output_early": "early clock-to-output"}
 
@@ -362,7 +365,34 @@ def liberty_cell(path):
                 if group["type"] == "pg_pin"}
     return {"library": library["name"], "temperature": float(library["attributes"].get("nom_temperature", "nan")),
             "voltage": float(library["attributes"].get("nom_voltage", "nan")), "pins": pins,
-            "supplies": supplies}
+            "supplies": supplies, "ranges": table_ranges(path, library, cells[0])}
+
+
+def table_ranges(path, library, cell):
+    """Range of each table variable that every timing table of the cell covers, as {variable: (low, high)}."""
+    templates = {group["name"]: group for group in library["groups"] if group["type"] == "lu_table_template"}
+    ranges = {}
+
+    def visit(group):
+        for child in group["groups"]:
+            if group["type"] == "timing" and child["name"] != "scalar":
+                template = templates.get(child["name"])
+                if template is None:
+                    raise CheckError(f"{path}: table {child['type']} uses no known template ({child['name']})")
+                for axis in (1, 2, 3):
+                    variable = template["attributes"].get(f"variable_{axis}")
+                    if variable is None:
+                        continue
+                    index = child["attributes"].get(f"index_{axis}") or template["attributes"].get(f"index_{axis}")
+                    values = [float(value) for value in index[0][0].split(",")]
+                    low, high = ranges.get(variable, (float("-inf"), float("inf")))
+                    ranges[variable] = (max(low, min(values)), min(high, max(values)))
+            visit(child)
+
+    visit(cell)
+    if not ranges:
+        raise CheckError(f"{path}: no timing tables")
+    return ranges
 
 
 def plant_pin(arguments):
@@ -584,15 +614,39 @@ def model_name(mode, corner):
     return f"spx_{corner}" if mode == "func" else f"spx_{mode}_{corner}"
 
 
-def timing_table(facts, corner):
-    """Timing facts of a corner as {(kind, port, clock): ns}."""
+def timing_table(facts, corner, condition):
+    """Timing facts of a corner under one port condition as {(kind, port, clock): ns}."""
     table = {}
-    for fact_corner, kind, port, clock, value in facts_of(facts, "timing"):
+    for fact_corner, fact_condition, kind, port, clock, value in facts_of(facts, "timing"):
         if kind not in KINDS:
             raise CheckError(f"unknown timing figure {kind} of {port}")
-        if fact_corner == corner:
+        if fact_corner == corner and fact_condition == condition:
             table[(kind, port, clock)] = float(value)
     return table
+
+
+def port_conditions(facts):
+    """Port conditions of a timing session as {name: (input transition ns, output load pF)}."""
+    return {name: (float(transition), float(load)) for name, transition, load, _ in facts_of(facts, "conditions")}
+
+
+def sdc_clocks(path):
+    """Clock periods that an SDC file creates, as {name: ns}."""
+    clocks = {}
+    for command in sdc_commands(read_text(path)):
+        if command.startswith("create_clock "):
+            name = re.search(r"-name\s+(\S+)", command)
+            period = re.search(r"-period\s+(\S+)", command)
+            if not name or not period:
+                raise CheckError(f"{path}: cannot read '{command[:80]}'")
+            clocks[name.group(1)] = float(period.group(1))
+    if sorted(clocks) != sorted(CLOCKS):
+        raise CheckError(f"{path} creates clocks {sorted(clocks)}, expected {' and '.join(CLOCKS)}")
+    return clocks
+
+
+def session_clocks(facts):
+    return {name: float(period) for name, period in facts_of(facts, "clock")}
 
 
 def compare_timing(report, name, model, flat, messages):
@@ -725,12 +779,15 @@ def check(arguments):
     scan_inputs = [port for port in inputs if port.startswith("scan_in[")]
     scan_outputs = [port for port in outputs if port.startswith("scan_out[")]
     figures = {}
+    models = {}
+    mode_conditions = {}
     for mode in MODES:
         mode_facts = macro_facts if mode == "func" else read_facts(readback / f"macro.{mode}.txt")
         for corner, conditions in CORNERS.items():
             name = model_name(mode, corner)
             path = views / f"{name}.lib"
             model = liberty_cell(path)
+            models[(mode, corner)] = model
             found = {pin_name: {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}.get(pin["direction"],
                                                                                             pin["direction"])
                      for pin_name, pin in model["pins"].items()}
@@ -788,42 +845,81 @@ def check(arguments):
                      f"{len(messages)} messages, all on constant outputs" if not odd else f"{len(messages)} messages",
                      odd)
 
+        # Clocks and port conditions of the timing sessions
+        flat_facts = {corner: read_facts(readback / f"flat.{mode}.{corner}.txt") for corner in CORNERS}
+        clocks = sdc_clocks(views / f"spx.{mode}.sdc")
+        clock_misses = [f"{session}: clocks {found}" for session, found in
+                        [(f"macro.{mode}", session_clocks(mode_facts))]
+                        + [(f"flat.{mode}.{corner}", session_clocks(facts)) for corner, facts in flat_facts.items()]
+                        if found.keys() != clocks.keys()
+                        or any(abs(found[name] - period) > 1e-4 for name, period in clocks.items())]
+        report.check(f"clocks of the {mode} timing sessions", not clock_misses,
+                     ", ".join(f"{name} {period:g} ns" for name, period in clocks.items())
+                     + f" as spx.{mode}.sdc creates them", clock_misses)
+        grid = port_conditions(mode_facts)
+        transitions = sorted({transition for transition, _ in grid.values()})
+        loads = sorted({load for _, load in grid.values()})
+        condition_misses = []
+        if len(transitions) < 2 or len(loads) < 2 or len(grid) != len(transitions) * len(loads):
+            condition_misses.append(f"{len(grid)} conditions on {len(transitions)} transitions and "
+                                    f"{len(loads)} loads, expected a grid of at least two of each")
+        for corner in CORNERS:
+            ranges = models[(mode, corner)]["ranges"]
+            for variable, values in [(variable, transitions) for variable in TRANSITION_VARIABLES] + \
+                    [(LOAD_VARIABLE, loads)]:
+                low, high = ranges.get(variable, (None, None))
+                if low is None:
+                    condition_misses.append(f"{model_name(mode, corner)}.lib has no {variable} axis")
+                elif not all(low <= value <= high for value in values):
+                    condition_misses.append(f"{model_name(mode, corner)}.lib: {variable} from {low:g} to {high:g}, "
+                                            f"conditions {' '.join(f'{value:g}' for value in values)}")
+            if port_conditions(flat_facts[corner]) != grid:
+                condition_misses.append(f"flat.{mode}.{corner}: {sorted(port_conditions(flat_facts[corner]))}, "
+                                        f"through the models {sorted(grid)}")
+        report.check(f"port conditions of the {mode} timing sessions", not condition_misses,
+                     f"input transitions {' and '.join(f'{value:g}' for value in transitions)} ns, output loads "
+                     f"{' and '.join(f'{value * 1000:g}' for value in loads)} fF, inside the index ranges of each "
+                     "model's tables", condition_misses)
+
         # Timing through the models at a top level
-        model_timing = {corner: timing_table(mode_facts, corner) for corner in CORNERS}
+        model_timing = {(corner, condition): timing_table(mode_facts, corner, condition)
+                        for corner in CORNERS for condition in grid}
         wanted = [("output_late", port) for port in checked_outputs] + \
             [("output_early", port) for port in checked_outputs] + \
             [("setup", port) for port in checked_inputs] + \
             [("hold", port) for port in checked_inputs if port not in hold_free]
         timing_misses = []
-        for corner, table in model_timing.items():
+        for (corner, condition), table in model_timing.items():
             timed = {(kind, port) for kind, port, _ in table}
             absent = [f"{KINDS[kind]} of {port}" for kind, port in wanted if (kind, port) not in timed]
             if absent:
-                timing_misses.append(f"{corner}: {len(absent)} figures missing, such as {', '.join(absent[:SHOWN])}")
+                timing_misses.append(f"{corner} at {condition}: {len(absent)} figures missing, such as "
+                                     f"{', '.join(absent[:SHOWN])}")
         if mode == "func":
             arc_clocks = {fact[0]: fact[2:] for fact in facts_of(mode_facts, "arc_clocks")}
             timing_misses += [f"{port} has no arc to {' or '.join(CLOCKS)} in the timing session"
                               for port in outputs + inputs if not arc_clocks.get(port)]
         report.check(f"timing paths through the {mode} models", not timing_misses,
-                     f"{len(checked_outputs)} outputs and {len(checked_inputs)} inputs timed at each corner",
-                     timing_misses)
+                     f"{len(checked_outputs)} outputs and {len(checked_inputs)} inputs timed at each corner under "
+                     f"{len(grid)} port conditions", timing_misses)
 
-        # Models against flat timing of the routed netlist
-        top_conditions = facts_of(mode_facts, "conditions")
+        # Models against flat timing of the routed netlist, at each corner under each port condition
         for corner in CORNERS:
-            flat_facts = read_facts(readback / f"flat.{mode}.{corner}.txt")
-            flat_messages = [f"{what}: {text}" for what, text in facts_of(flat_facts, "message")]
-            if facts_of(flat_facts, "conditions") != top_conditions:
-                flat_messages.append(f"conditions {facts_of(flat_facts, 'conditions')}, through the models "
-                                     f"{top_conditions}")
-            figures[(mode, corner)] = compare_timing(report, f"{model_name(mode, corner)}.lib against flat timing",
-                                                     model_timing[corner], timing_table(flat_facts, corner),
-                                                     flat_messages)
+            flat_messages = [f"{what}: {text}" for what, text in facts_of(flat_facts[corner], "message")]
+            for condition in grid:
+                figures[(mode, corner, condition)] = compare_timing(
+                    report, f"{model_name(mode, corner)}.lib against flat timing at {condition}",
+                    model_timing[(corner, condition)], timing_table(flat_facts[corner], corner, condition),
+                    flat_messages)
+        mode_conditions[mode] = grid
 
-    print(f"views_check: model minus flat timing, worst by corner, {top_conditions[0][0] if top_conditions else ''}; "
-          f"tolerance {TOLERANCE_NS * 1000:g} ps + {TOLERANCE_FRACTION:.0%} of the flat figure")
-    print(f"  {'mode':6} {'corner':14}" + "".join(f" {KINDS[kind]:>30}" for kind in KINDS))
-    for (mode, corner), worst in figures.items():
+    print("views_check: port conditions at the top level, clocks propagated from the ports: "
+          + "; ".join(f"{name} (input transition {transition:g} ns, output load {load:g} pF)"
+                      for name, (transition, load) in mode_conditions["func"].items()))
+    print(f"views_check: model minus flat timing, worst by corner and port condition; tolerance "
+          f"{TOLERANCE_NS * 1000:g} ps + {TOLERANCE_FRACTION:.0%} of the flat figure")
+    print(f"  {'mode':6} {'corner':14} {'condition':18}" + "".join(f" {KINDS[kind]:>30}" for kind in KINDS))
+    for (mode, corner, condition), worst in figures.items():
         cells = []
         for kind in KINDS:
             if kind in worst:
@@ -831,23 +927,24 @@ def check(arguments):
                 cells.append(f"{difference * 1000:+8.1f} ps {port:>18}")
             else:
                 cells.append(f"{'none':>30}")
-        print(f"  {mode:6} {corner:14}" + "".join(f" {cell:>30}" for cell in cells))
+        print(f"  {mode:6} {corner:14} {condition:18}" + "".join(f" {cell:>30}" for cell in cells))
     print("views_check: figures through the models at a top level")
-    print(f"  {'mode':6} {'corner':14} {'clock-to-output early':>24} {'clock-to-output late':>24} "
-          f"{'setup needed':>22} {'hold needed':>22}")
+    print(f"  {'mode':6} {'corner':14} {'condition':18} {'clock-to-output early':>26} {'clock-to-output late':>26} "
+          f"{'setup needed':>26} {'hold needed':>26}")
     for mode in MODES:
         mode_facts = macro_facts if mode == "func" else read_facts(readback / f"macro.{mode}.txt")
         for corner in CORNERS:
-            table = timing_table(mode_facts, corner)
-            scan_only = mode != "func"
-            cells = []
-            for kind, pick in (("output_early", min), ("output_late", max), ("setup", max), ("hold", max)):
-                values = {port: value for (fact_kind, port, _), value in table.items() if fact_kind == kind
-                          and (not scan_only or port.startswith("scan_"))}
-                port = pick(values, key=values.get) if values else None
-                cells.append(f"{values[port]:8.3f} ns {port:>12}" if port else f"{'none':>24}")
-            print(f"  {mode:6} {corner:14} " + " ".join(f"{cell:>24}" for cell in cells)
-                  + ("  (scan ports)" if scan_only else ""))
+            for condition in mode_conditions[mode]:
+                table = timing_table(mode_facts, corner, condition)
+                scan_only = mode != "func"
+                cells = []
+                for kind, pick in (("output_early", min), ("output_late", max), ("setup", max), ("hold", max)):
+                    values = {port: value for (fact_kind, port, _), value in table.items() if fact_kind == kind
+                              and (not scan_only or port.startswith("scan_"))}
+                    port = pick(values, key=values.get) if values else None
+                    cells.append(f"{values[port]:8.3f} ns {port:>14}" if port else f"{'none':>26}")
+                print(f"  {mode:6} {corner:14} {condition:18} " + " ".join(f"{cell:>26}" for cell in cells)
+                      + ("  (scan ports)" if scan_only else ""))
 
     # Parasitics and stand-alone constraints on the netlist
     for corner in CORNERS:
@@ -946,8 +1043,11 @@ def check(arguments):
         placed = set(layout.macros)
         report.check("macro power", listed == placed, f"{len(listed)} macros listed, {len(placed)} placed")
 
-    not_compared = ["Liberty values away from the top's transition and load",
-                    "the resets' 12.82 ns bound, which the models do not carry",
+    reset_bounds = sorted({float(command.split()[-1]) for command in func_sdc if command.startswith("set_max_delay")
+                           and {"core_rst_n", "reg_rst_n"} & set(ports_named(command))})
+    not_compared = ["Liberty values between and beyond the port conditions",
+                    f"the resets' {' and '.join(f'{bound:g}' for bound in reset_bounds) or 'missing'} ns bound, "
+                    "which the models do not carry",
                     "SPEF values against the sign-off's extraction", "GDS layers beyond the top cell and outline"]
     print("views_check: not compared: " + "; ".join(not_compared))
     print(f"views_check: {report.passed} passed, {len(report.failed)} failed"

@@ -43,32 +43,68 @@ proc count_found {objects} {
   return [llength $objects]
 }
 
-# Clock periods of each mode, as its constraints give them
-set periods {func {core_clk 12.82 reg_clk 25.64} shift {core_clk 50.0 reg_clk 50.0}}
+# Clocks of a mode as the layout's own constraints create them
+proc create_mode_clocks {mode} {
+  set stream [open [file join $::out spx.$mode.sdc]]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set created 0
+  foreach line [split $text "\n"] {
+    if {[string match "create_clock *" $line]} {
+      eval $line
+      incr created
+    }
+  }
+  if {$created == 0} { error "no create_clock in [file join $::out spx.$mode.sdc]" }
+}
+
+# Record the clocks that the session times with
+proc record_clocks {} {
+  foreach clock [all_clocks] {
+    fact clock [get_name $clock] [format %.4f [get_property $clock period]]
+  }
+}
+
+# Port conditions at the top level: input transition in ns and output load in pF
+# The transitions bracket the edges that the top's buf_4 drivers give through their wires, and the loads
+# bracket the 20 fF of a top-level port net. views_check.py fails a condition outside the models' tables.
+set port_conditions {{0.05 0.005} {0.05 0.050} {0.50 0.005} {0.50 0.050}}
+
+# Name a condition by its transition and load
+proc condition_name {transition load} {
+  return [format "%g ns and %g fF" $transition [expr {$load * 1000.0}]]
+}
 
 # Drive the ports as a top level would, from ideal clock ports
-proc top_conditions {} {
+proc top_conditions {transition load} {
   set_propagated_clock [all_clocks]
-  set_input_transition 0.1 [all_inputs]
-  set_load 0.020 [all_outputs]
-  fact conditions "input transition 0.1 ns, output load 0.020 pF, clocks propagated from the ports"
+  set_input_transition $transition [all_inputs]
+  set_load $load [all_outputs]
+  set name [condition_name $transition $load]
+  fact conditions $name $transition $load "clocks propagated from the ports"
+  return $name
+}
+
+# Time the ports under each condition, at each corner with its own path search options
+proc record_conditions {searches} {
+  foreach condition $::port_conditions {
+    set name [top_conditions {*}$condition]
+    foreach {corner search} $searches {
+      record_port_timing $corner $name $search
+    }
+  }
 }
 
 # Record each port's setup, hold and clock-to-output against one clock at a time
 # Every port gets a zero budget on that clock alone, so that each path starts and ends on one edge and no
 # path between the clocks hides a worse one within a clock.
-proc record_port_timing {corner search} {
+proc record_port_timing {corner condition search} {
   set inputs {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni {core_clk reg_clk}} { lappend inputs $port }
   }
   set outputs [all_outputs]
-  set previous ""
   foreach clock {core_clk reg_clk} {
-    if {$previous ne ""} {
-      unset_input_delay -clock $previous $inputs
-      unset_output_delay -clock $previous $outputs
-    }
     set_input_delay 0 -clock $clock $inputs
     set_output_delay 0 -clock $clock $outputs
     set period [get_property [get_clocks $clock] period]
@@ -77,7 +113,7 @@ proc record_port_timing {corner search} {
       foreach end [find_timing_paths -path_delay $delay {*}$search -to $outputs -group_path_count 10000 \
         -endpoint_path_count 1] {
         if {![within_clock $end $clock]} continue
-        fact timing $corner $kind [get_full_name [get_property $end endpoint]] $clock \
+        fact timing $corner $condition $kind [get_full_name [get_property $end endpoint]] $clock \
           [format %.4f [get_property $end arrival]]
       }
     }
@@ -93,10 +129,11 @@ proc record_port_timing {corner search} {
         }
         if {$worst eq ""} continue
         set needed [expr {$kind eq "setup" ? $period - $worst : -$worst}]
-        fact timing $corner $kind [get_full_name $port] $clock [format %.4f $needed]
+        fact timing $corner $condition $kind [get_full_name $port] $clock [format %.4f $needed]
       }
     }
-    set previous $clock
+    unset_input_delay -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
   }
 }
 
@@ -150,13 +187,13 @@ switch -glob $step {
 
     # Time the ports through the models
     # The clock pins are timed as propagated, so each model's clock tree delay is in its figures.
-    dict for {clock period} [dict get $periods $mode] {
-      create_clock -name $clock -period $period [get_ports $clock]
-    }
-    top_conditions
+    create_mode_clocks $mode
+    record_clocks
+    set searches {}
     foreach corner $corners {
-      record_port_timing $corner [list -scenes $corner]
+      lappend searches $corner [list -scenes $corner]
     }
+    record_conditions $searches
   }
 
   flat.* {
@@ -169,8 +206,8 @@ switch -glob $step {
     logged link [list link_design spx]
     logged spx.$corner.spef [list read_spef [file join $out spx.$corner.spef]]
     logged flat.$mode.sdc [list read_sdc [file join $readback flat.$mode.sdc]]
-    top_conditions
-    record_port_timing $corner {}
+    record_clocks
+    record_conditions [list $corner {}]
   }
 
   netlist.* {
