@@ -283,7 +283,7 @@ Speed grade review
 The 100 MHz grade was reviewed for budget faults twice. Rows S1 to S6 come from the review of the
 grade's first plan, before any trial. Rows B1 to B10 come from a second review of the plan's section
 Speed grade, with only the specification and the plan to hand. Slacks are those of the fast grade's
-sign-off timing at ss (run record *Speed grade*).
+sign-off timing at ss on the current fast layout (run record *Speed grade*).
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +300,8 @@ sign-off timing at ss (run record *Speed grade*).
        latency 7, which the testbench rejects.
      - Serious
      - No loop stage is split; each meets the register stage's budget by structure (plan, section
-       Speed grade). The loop meets as released with synthesis at 10 ns: worst loop stage +0.58 ns
-       (LMS step), products +0.68 ns, bank sums +0.67 ns.
+       Speed grade). The loop meets as released with synthesis at 10 ns: worst loop stage +0.62 ns
+       (bank sums), products +0.68 ns, LMS step +0.75 ns.
      - Trial placement at 10 ns with the loop stages by class (``make fast-classes``); the testbench
        on the RTL and on both fast netlists (sign-off ``bench`` and ``gatesim`` of ``spx-fast``)
    * - S2
@@ -309,9 +309,9 @@ sign-off timing at ss (run record *Speed grade*).
        which at 50 MHz leaves -0.05 ns.
      - Serious
      - Registering the word address at the handshake was planned. The fast layout, synthesized at
-       20 ns on ``reg_clk``, meets ``s_axil_araddr`` to ``s_axil_rdata`` with 1.65 ns in flat timing,
-       so the read path is unchanged. The fast models' setup on the AXI4-Lite inputs is given in the
-       hand-off notes.
+       20 ns on ``reg_clk``, meets ``s_axil_araddr`` to ``s_axil_rdata`` with 1.46 ns in flat timing,
+       so the read path is unchanged. Its model asks 4.93 ns of setup on ``s_axil_araddr`` at ss,
+       against 6.93 ns for the release 1.1 ECO model (hand-off notes).
      - Sign-off setup of the ``reg_clk`` input paths of ``spx-fast``; the ``registers`` bench run;
        ``make views`` (models against flat timing)
    * - S3
@@ -320,15 +320,15 @@ sign-off timing at ss (run record *Speed grade*).
        clock. ``spur_ready`` also reaches enable flops of the spur link.
      - Serious
      - Budgeted at about 2 ns to the gates (plan table). Met as placed: ``res_tready`` and
-       ``spur_ready`` reach their gates with 0.71 and 0.68 ns and their plain flops with 0.73 ns or
-       more, so the gates are not moved to the pins. ``spur_ready`` still reaches three enable flops
-       (0.85 ns or more), which the plan lists.
+       ``spur_ready`` reach their gates with 0.67 and 0.53 ns and their flops with 0.63 ns or more,
+       so the gates are not moved to the pins. ``spur_ready`` still reaches three enable flops, which
+       the plan lists.
      - Port-path slack of both ready inputs at ss, placed and at sign-off (run record *Speed grade*)
    * - S4
      - The delay buffer's port gate takes the acceptance logic that fed ``csb0`` with 3.27 ns at
        78 MHz; with the gate's lead and setup and 12% more wire capacitance it could go negative.
      - Moderate
-     - Gate-enable endpoints listed apart. The delay buffer's port gates meet with 1.64 ns, so the
+     - Gate-enable endpoints listed apart. The delay buffer's port gates meet with 1.53 ns, so the
        acceptance logic is shared as before.
      - Clock gate enables in the trial's and the sign-off's class tables
    * - S5
@@ -357,7 +357,7 @@ sign-off timing at ss (run record *Speed grade*).
      - Moderate
      - Crossing budgeted as a stage less about 0.35 ns; hold between the clocks carries the derate and
        offset; the SoC keeps the two clock pins within 0.1 ns (plan and hand-off notes).
-     - Sign-off setup and hold of ``spx-fast`` (worst crossing setup +0.62 ns)
+     - Sign-off setup and hold of ``spx-fast`` (worst crossing setup +0.51 ns)
    * - B3
      - The IR bound of 1.28 times the sign-off drop does not show the 3% limit: a drop of 2.6% would
        give 3.3%.
@@ -379,9 +379,9 @@ sign-off timing at ss (run record *Speed grade*).
        shares were not separated; the fast tree's figures are given.
      - Trial and routed class tables (run record *Speed grade*)
    * - B6
-     - "At least 0.52 ns" did not match the table's minimum of 0.58 ns.
+     - "At least 0.52 ns" did not match the table's minimum of 0.58 ns (first fast layout).
      - Minor
-     - Text corrected to 0.58 ns, the sign-off's worst setup slack.
+     - Text corrected to the sign-off's worst setup slack (0.51 ns on the current layout).
      - Sign-off ``setup_slack_ns`` of ``spx-fast``
    * - B7
      - The budgets section said that the ready inputs drive only the gates, while the speed grade
@@ -395,7 +395,7 @@ sign-off timing at ss (run record *Speed grade*).
      - Minor
      - Port rows carry port skew and derate; the macro offset is about 0.1 ns (0.13 ns at most in the
        fast layout).
-     - Sign-off ``clocks`` of ``spx-fast`` (port skew 0.22 ns)
+     - Sign-off ``clocks`` of ``spx-fast`` (port skew 0.28 ns)
    * - B9
      - The clock section gave 0.7 mm of repeated wire as 0.4 ns; at 0.75 ns/mm it is 0.53 ns.
      - Minor

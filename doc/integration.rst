@@ -3,8 +3,8 @@ Burford-SPX hand-off notes
 
 ``spx`` is handed to the SoC as one flat hard macro with its own power grid up to met5, two clocks, two
 resets and eight scan chains. Its ports and registers are given in *Burford-SPX interface*, and its
-clocking and floorplan in *Burford-SPX plan*. Two routed layouts are handed over, each with its own
-sign-off configuration.
+clocking and floorplan in *Burford-SPX plan*. Three routed layouts are handed over, each with its own
+sign-off configuration: two of the 78 MHz grade and one of the 100 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,23 @@ sign-off configuration.
      - ``make eco eco-gds``
      - ``build/spx-eco/7_eco.{odb,def,v,gds}``
      - ``signoff run signoff/spx.toml -D variant=eco`` (``spx-eco``)
+   * - Fast grade, 100 MHz on the updated kit
+     - ``make fast``
+     - ``build/spx-fast/6_final.{odb,def,v,gds}``
+     - ``signoff run signoff/spx.toml -D variant=fast`` (``spx-fast``)
 
 Use the ECO layout for tape-out on the updated kit. It has the frozen layout's outline, pin shapes, pin
 order, macro placement and clock tree, and differs in standard cells and their wires only (run record
-*Kit-update ECO*). ``make signoff`` rebuilds both layouts from the RTL and signs both off.
+*Kit-update ECO*). The fast layout is a fresh implementation of the same RTL on the updated kit, in the
+same die, with the same pin shapes, pin order and macro places, so it drops into the 78 MHz block's place
+(section Fast grade). ``make signoff`` rebuilds all three layouts from the RTL and signs all three off.
 
 Views
 -----
 
-``make views`` writes the views of each layout under ``build/spx/views_out`` and
-``build/spx-eco/views_out`` and reads them back. It needs the two sign-off runs of ``make signoff``,
-because the macro power comes from them. No view is committed.
+``make views`` writes the views of each layout under ``build/spx/views_out``,
+``build/spx-eco/views_out`` and ``build/spx-fast/views_out`` and reads them back. It needs the three
+sign-off runs of ``make signoff``, because the macro power comes from them. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -77,68 +83,112 @@ loaded its own corner's cell library and no other.
 
 It then compares every model with flat timing of the routed netlist. At each corner and in each mode, a
 flat session reads the netlist, that corner's cells and SPEF and the constraints that the model was
-written from. Both sessions drive the ports alike (0.1 ns input transition, 20 fF load, clocks propagated
-from the ports) and time each port against one clock at a time with a zero budget. The setup and hold
-that every input needs and the late and early clock-to-output of every output must agree within 5 ps +
-1% of the flat figure, and every figure must exist on both sides. The flat session leaves out what a
-model cannot carry: the port budgets, the clock uncertainty and the resets' 12.82 ns bound.
+written from. Both sessions drive the ports alike, clocks propagated from the ports, under four port
+conditions: input transitions of 0.05 and 0.5 ns and output loads of 5 and 50 fF. These span what a
+top level drives and loads, from a strong driver beside the pin to a buf_4 at the end of a long wire,
+and from a pin beside its receiver to about twice the hand-off sheet's 20 fF, and they lie inside the
+index ranges of every model's tables, which the readback checks. Each port is timed against one clock
+at a time with a zero budget. The setup and hold that every input needs and the late and early
+clock-to-output of every output must agree within 5 ps + 1% of the flat figure under every condition,
+and every figure must exist on both sides. The flat session leaves out what a model cannot carry: the
+port budgets, the clock uncertainty and the resets' bound of one core period.
 
 The tolerance comes from the models' tables. Clock-to-output is tabulated on coarse axes (in many tables
-clock transition 0, 0.28, 0.65 and 1.5 ns and load 1.2, 51 and 130 fF), so the top's 0.1 ns and 20 fF are
+clock transition 0, 0.28, 0.65 and 1.5 ns and load 1.2, 51 and 130 fF), so the conditions are
 interpolated linearly inside the first cells. A quadratic through the neighbouring index points differs
-from the linear value by at most 0.91% of the delay, which the 1% covers. Setup and hold are tabulated at
-seven or eight transitions from 0 to 1.5 ns on each axis, and their interpolation moves a check by at
-most 2.8 ps. The rest of the 5 ps is left for the delay calculation at the port nets, which flat timing
-computes on the extracted wires and a model takes from its tables. A model whose clock-to-output lacks
+from the linear value by at most 0.91% of the delay at 0.1 ns and 20 fF, which the 1% covers. Setup and
+hold are tabulated at seven or eight transitions from 0 to 1.5 ns on each axis, and their linear
+interpolation, measured against flat timing at the neighbouring index points, moved a check by up to
+11.2 ps on a 0.66 ns setup at 0.5 ns, against a limit of 11.6 ps there. The rest is left for the delay
+calculation at the port nets, which flat timing computes on the extracted wires and a model takes from
+its tables. That part fails where a port net is long: on the first fast layout two inputs whose nets ran
+600 um into the core were 20 and 33 ps optimistic at their own index points, and the fast grade's flow
+now keeps every port buffer beside its pin (run record *Speed grade*). A model whose clock-to-output lacks
 the block's derates is 5% off (0.06 to 0.34 ns on the release 1.0 layouts) and fails. ``make
 views-compare-bad`` plants a late clock-to-output 0.2 ns too long on ``spur_valid`` in the ff model and
-shows the comparison failing on that figure alone.
+shows the comparison failing on that figure alone, under each of the four conditions.
 
-.. list-table:: Worst difference of the models from flat timing, model minus flat (release 1.1, ``make views``)
+.. list-table:: Worst difference of the models from flat timing over the corners, model minus flat (``make views`` on the release layouts)
    :header-rows: 1
 
    * - Layout
-     - Corner
+     - Input transition, load
      - Setup
      - Hold
      - Clock-to-output, late
      - Clock-to-output, early
    * - Frozen
-     - ss_100C_1v60
-     - +2.0 ps
-     - -0.1 ps
-     - +5.6 ps
-     - -3.2 ps
-   * - Frozen
-     - tt_025C_1v80
+     - 0.05 ns, 5 fF
      - +2.4 ps
-     - -0.3 ps
-     - +1.9 ps
-     - -3.1 ps
+     - +0.1 ps
+     - +5.3 ps
+     - -3.6 ps
    * - Frozen
-     - ff_n40C_1v95
+     - 0.05 ns, 50 fF
+     - +2.4 ps
+     - +0.1 ps
+     - +6.9 ps
+     - -1.8 ps
+   * - Frozen
+     - 0.5 ns, 5 fF
      - +1.9 ps
-     - -0.1 ps
-     - +1.7 ps
-     - -1.2 ps
+     - +0.6 ps
+     - +4.0 ps
+     - -5.7 ps
+   * - Frozen
+     - 0.5 ns, 50 fF
+     - +1.9 ps
+     - +0.6 ps
+     - +4.6 ps
+     - -3.9 ps
    * - ECO
-     - ss_100C_1v60
+     - 0.05 ns, 5 fF
      - +1.7 ps
-     - -0.3 ps
-     - +8.8 ps
+     - +0.1 ps
+     - +9.7 ps
+     - -4.0 ps
+   * - ECO
+     - 0.05 ns, 50 fF
+     - +1.7 ps
+     - +0.1 ps
+     - +9.2 ps
+     - -1.8 ps
+   * - ECO
+     - 0.5 ns, 5 fF
+     - +1.7 ps
+     - +0.9 ps
+     - +6.7 ps
+     - -6.7 ps
+   * - ECO
+     - 0.5 ns, 50 fF
+     - +1.7 ps
+     - +0.9 ps
+     - +6.2 ps
      - -4.3 ps
-   * - ECO
-     - tt_025C_1v80
+   * - Fast
+     - 0.05 ns, 5 fF
      - +1.7 ps
-     - -0.2 ps
-     - +3.1 ps
-     - -2.3 ps
-   * - ECO
-     - ff_n40C_1v95
-     - +1.1 ps
-     - -0.1 ps
-     - +1.5 ps
-     - -1.7 ps
+     - +0.2 ps
+     - +7.3 ps
+     - -4.5 ps
+   * - Fast
+     - 0.05 ns, 50 fF
+     - +1.7 ps
+     - +0.2 ps
+     - +7.2 ps
+     - -2.2 ps
+   * - Fast
+     - 0.5 ns, 5 fF
+     - +1.2 ps
+     - +1.0 ps
+     - +6.2 ps
+     - -6.4 ps
+   * - Fast
+     - 0.5 ns, 50 fF
+     - +1.2 ps
+     - +1.0 ps
+     - +6.1 ps
+     - -3.3 ps
 
 The ``shift`` models differ from flat timing by the same amounts on the same ports. Apart from the
 resets, which the shift constraints hold constant, their tables equal the functional ones.
@@ -191,9 +241,42 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - 0.21 / 0.25 ns
      - 0.47 / 0.49 ns
 
+.. list-table:: Figures read from the fast grade's models, over the four port conditions (release 1.2)
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output
+     - Largest setup needed
+     - Largest hold needed
+     - ``scan_out`` clock-to-output, shift
+     - Largest ``scan_in`` setup / hold, shift
+   * - ss_100C_1v60
+     - 4.21 to 6.81 ns
+     - 4.93 ns (``s_axil_araddr[3]``)
+     - 2.17 ns (``s_axil_wdata[8]``)
+     - 5.04 to 6.81 ns
+     - 0.47 / 1.39 ns
+   * - tt_025C_1v80
+     - 2.24 to 3.67 ns
+     - 2.35 ns (``s_axil_araddr[3]``)
+     - 1.27 ns (``s_axil_wdata[17]``)
+     - 2.65 to 3.67 ns
+     - 0.24 / 0.78 ns
+   * - ff_n40C_1v95
+     - 1.47 to 2.37 ns
+     - 1.36 ns (``s_axil_araddr[11]``)
+     - 0.90 ns (``s_axil_wdata[17]``)
+     - 1.70 to 2.37 ns
+     - 0.15 / 0.51 ns
+
+Setup and hold move by at most 0.08 ns over the four conditions and are given at their largest;
+clock-to-output runs from its least at 0.05 ns and 5 fF to its most at 0.5 ns and 50 fF.
+
 The figures include the block's clock tree, because the clocks propagate from the ports. At 20 MHz the
 shift figures leave more than 40 ns of the 50 ns period, so hold at ``scan_in`` is what your scan routing
-must watch.
+must watch. The fast grade's hold figures are larger than the 78 MHz grade's because its tree is deeper
+(3.02 ns of insertion at ss against 2.40 ns): they are met by a top whose launching registers are
+clocked as late as the block's own, as the port budgets assume.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,15 +297,16 @@ The models hold no clock uncertainty, so your own uncertainty applies to every p
 ports. The block itself was signed off with 0.38 ns for setup and 0.05 ns for hold.
 
 The models carry an ordinary recovery check of ``core_rst_n`` and ``reg_rst_n`` at the first synchronizer
-stage, which is looser than the block's own bound of 12.82 ns from the port, clock latency not counted.
+stage, which is looser than the block's own bound of one core period from the port (12.82 ns, 10 ns in
+the fast grade), clock latency not counted.
 Liberty cannot express that bound, so keep it at your top level.
 
 The shift models time ``test_mode``, ``scan_en`` and both resets as constants, since the shift
 constraints hold them high. They have no checks in either set of models, so keep them static while you
 shift. Drive both clocks at 20 MHz from one source in shift, rising together, as in operation.
 
-The comparison with flat timing is made only at 0.1 ns input transition and 20 fF load. Elsewhere the
-models give the timing tool's own tables, and the SRAMs remain typical-only at every corner.
+The comparison with flat timing is made at the four port conditions above. Beyond them the models give
+the timing tool's own tables, and the SRAMs remain typical-only at every corner.
 
 Clocks
 ------
@@ -364,3 +448,69 @@ xnor3_1 cells an xor2_1 and an xnor2_1. Hold was repaired to 0.1 ns at ff with 1
 were rerouted and the rows were filled again. No cell moved more than 8.2 um from its frozen place, and
 the ECO stage stops above 15 um. The clock tree held no banned cell and is unchanged, and its skew rose
 from 0.27 to 0.29 ns (run record *Kit-update ECO*, section Release 1.1).
+
+Fast grade
+----------
+
+The fast grade is the same block at 100 MHz on the updated kit: same ports, registers, behaviour at the
+pins cycle for cycle, die, pin shapes, pin order and macro places, so it takes the 78 MHz block's place
+in the SoC floorplan unchanged. Use it with the updated kit only. Its sign-off is ``spx-fast`` (run
+record *Speed grade*).
+
+**Clocks.** Drive ``core_clk`` at 100 MHz (10.00 ns) and ``reg_clk`` at 50 MHz (20.00 ns), divided by two
+from the core clock's source, and scan shift at 20 MHz as before. The block times every path between the
+two clocks as a single-cycle path of 10 ns, with no common clock path inside the block, so keep the two
+clock pins within 0.1 ns of each other: the worst setup slack between the clocks is 0.51 ns at ss and the
+worst hold slack of the block is 0.10 ns at ff. The reset ports keep a bound of 10 ns to the first
+synchronizer stage.
+
+.. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, release 1.2)
+   :header-rows: 1
+
+   * - Clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``
+     - 3.02 ns
+     - 1.66 ns
+     - 1.11 ns
+   * - ``reg_clk``
+     - 2.98 ns
+     - 1.63 ns
+     - 1.08 ns
+
+**Budgets.** The budgets outside the block are those of the 78 MHz grade as absolute times, counted from
+the mean clock arrival at the block's registers: west inputs arrive 5.8 ns after the clock, the east
+outputs and the ready inputs have 6.4 ns outside, and the AXI4-Lite ports and ``irq`` 10.3 ns on the
+20 ns ``reg_clk``. Inside, before the 0.38 ns of uncertainty, that leaves 4.2 ns of the core cycle for
+west inputs, 3.6 ns for the east ports and 9.7 ns for the register interface. The derivation and the slack of each class are in
+*Burford-SPX plan*, section Speed grade.
+
+**Latencies.** As in the 78 MHz grade, counted in core cycles: one sample every 4 cycles (25 Msps at
+100 MHz), observation to residual 6 cycles (60 ns) for every delivered sample, an LMS error in the
+coefficients in use after 2 cycles, and one spectrum every 4,096 cycles (40.96 us). Every residual,
+spectrum and report is bit-exact with the 78 MHz grade's.
+
+**Power.** On the sign-off workload at tt and 100 MHz the block draws 100.3 mW, glitch power not
+counted, of which 7.5 mW is the clock network and 48.2 mW the macros (6.2 mW from their Liberty views
+and the sign-off's allowance of 6 mW each). At 100 MHz a macro draws about 7.7 mW, which puts the block
+at about 112 mW. The sign-off holds no power goal for this grade.
+
+**IR.** The static drop at the workload's power with 6 mW per macro is 0.42% of the supply. The drop is
+linear in the currents and grows at most by the ratio of the largest current increase, 7.7 / 6 = 1.28,
+so with the macros at 7.7 mW it stays under 0.54%, against a limit of 3%. Feed the grid at the ends of
+the met5 straps as for the 78 MHz grade.
+
+**What the SoC must assume.**
+
+- The updated kit, with its raised met1 to met4 capacitance and its banned cells; the fast layout holds
+  none of them.
+- The two clocks from one source, aligned within 0.1 ns at the pins, at 100 and 50 MHz.
+- Launching and capturing registers clocked as late as the block's own (the latencies above), as the
+  port budgets and the models' hold figures assume.
+- The models' hold figures up to 2.17 ns at ss on the AXI4-Lite inputs, and your own clock uncertainty
+  on top of the models.
+- SRAM timing and power from typical-only views, with a 10% derate and the 6 mW allowance: estimates.
+- Scan as in the 78 MHz grade: eight chains, ``make scan-sim-fast`` shifts through every chain of the
+  fast netlist.

@@ -586,7 +586,7 @@ with this block's clock. A register stage keeps about 8.6 ns between launch and 
 11.4 ns at 78 MHz, which the 5% late derate turns into about 8.2 ns (10.8 ns) of underated cell and
 wire delay. The setup of a scan flop at ss is about 0.35 ns, of which its scan multiplexer adds about
 0.18 ns. Port budgets count from the mean clock arrival at the registers, so the insertion delay
-cancels, but a port register clocked away from the mean loses its offset (port skew, 0.22 ns in the
+cancels, but a port register clocked away from the mean loses its offset (port skew, 0.28 ns in the
 fast layout), and the derate applies inside. The last column is the worst setup slack of each class at
 ss in the fast grade's sign-off timing (run record *Speed grade*).
 
@@ -601,56 +601,56 @@ ss in the fast grade's sign-off timing (run record *Speed grade*).
      - about 8.2 ns
      - 10.00 less 0.38 uncertainty, about 0.7 ns clock to Q and 0.35 ns scan flop setup, then the 5%
        derate
-     - +0.58 ns
+     - +0.55 ns
    * - West inputs to their registers
      - about 3.0 ns
      - 10.00 - 5.8 - 0.38 = 3.82 ns, less the flop's setup, the port skew and the derate
-     - +1.22 ns
+     - +1.10 ns
    * - East outputs from their registers
      - 3.22 ns
      - 10.00 - 6.4 - 0.38, for clock to Q, wire and the output buffer
-     - +0.68 ns
+     - +0.62 ns
    * - Ready inputs to plain flops
      - about 2.9 ns
      - 10.00 - 6.4 - 0.38 = 3.22 ns, less the flop's setup
-     - +0.73 ns
+     - +0.63 ns
    * - Ready inputs to their clock gates
      - about 2 ns
      - 3.22 ns less the gate's setup (0.33 ns for sdlclkp_4) and its earlier clock (0.9 ns ahead of
        the register mean in the fast layout)
-     - +0.68 ns
+     - +0.53 ns
    * - Other clock gate enables
      - about 7.0 ns
      - a register stage less the gate's lead (0.7 to 0.9 ns) and its setup (0.3 to 0.5 ns)
-     - +1.64 ns
+     - +1.53 ns
    * - Macro read data to its register
      - about 3.3 ns
      - read data 0.45 ns after the falling edge at 5.0 ns (with the 10% derate), 0.38 uncertainty and
        0.42 ns setup, less about 0.1 ns of macro clock offset (0.13 ns at most in the fast layout)
        and the derate
-     - +2.05 ns
+     - +2.11 ns
    * - Registers to macro inputs
      - a register stage less the macro's setup and clock offset
      - as the first row
-     - +1.28 ns
+     - +1.89 ns
    * - AXI4-Lite inputs to ``reg_clk`` registers
      - about 8.7 ns
      - 20.00 - 10.3 - 0.38 = 9.32 ns, less the flop's setup (0.67 ns with the reset flop's D input)
-     - +1.65 ns
+     - +1.46 ns
    * - AXI4-Lite outputs and ``irq``
      - 9.32 ns
      - 20.00 - 10.3 - 0.38
-     - +6.2 ns
+     - +6.1 ns
    * - Between ``core_clk`` and ``reg_clk``
      - a register stage less about 0.35 ns
      - every ``reg_clk`` edge coincides with a core edge, so each crossing is a 10 ns path, but the
        two trees share no path, so the derate on both insertions (about 0.25 ns) and their offset
        stay in
-     - +0.62 ns
+     - +0.51 ns
    * - Reset recovery
      - one core cycle
      - from the synchronizer's last stage to every flop it resets
-     - +2.09 ns
+     - +1.81 ns
 
 A path that ends at a clock gate's enable has about 1 ns less than a register stage, because the gate
 is clocked ahead of the registers behind it and needs its own setup, so those endpoints are budgeted
@@ -658,8 +658,8 @@ and reported apart. Hold keeps 50 ps of uncertainty at every corner. Paths betwe
 have no common clock path, so at ff a hold check between them also carries the derate on both
 insertions (about 0.09 ns) and the arrivals' offset (0.04 ns in release 1.1). The two clock pins must
 rise together: an offset at the pins takes from those paths' setup or hold. In the fast layout the
-worst setup slack between the clocks is 0.62 ns and the worst hold slack of the whole block is
-0.11 ns, so the SoC keeps the two pins within 0.1 ns of each other.
+worst setup slack between the clocks is 0.51 ns and the worst hold slack of the whole block is
+0.10 ns, so the SoC keeps the two pins within 0.1 ns of each other.
 
 **Canceller loop.** The loop has eight register stages in eight cycles and none can be split: the
 error of sample n acts on y(n + 2), and the testbench checks every residual at t + 6, so a stage held
@@ -676,19 +676,19 @@ structure. In the fast grade they do so as released, with the synthesis target a
    * - t + 1
      - residual e(n), ``u_fir.res_data``
      - +0.47 ns
-     - +0.88 ns
+     - +0.90 ns
    * - t + 2
      - LMS step, ``u_lms.step_re`` and ``step_im``
      - +0.20 ns
-     - +0.58 ns
+     - +0.75 ns
    * - t + 3
      - coefficients, ``u_lms.coef_re`` and ``coef_im``
      - +0.47 ns
-     - +0.70 ns
+     - +0.65 ns
    * - t + 3
      - regressor shift, ``u_fir.sample``
      - +3.68 ns
-     - +2.99 ns
+     - +2.71 ns
    * - t + 4 to t + 7
      - products, ``u_fir.product``
      - -0.03 ns
@@ -696,11 +696,11 @@ structure. In the fast grade they do so as released, with the synthesis target a
    * - t + 5 to t + 8
      - bank sums, ``u_fir.bank_sum`` and ``bank_carry``
      - +0.33 ns
-     - +0.67 ns
+     - +0.62 ns
 
 The products' worst path starts at the control unit's slot phase and runs through the operand and
 sign selects into the 16 x 16 multiply. Placement times it with ideal clocks and before the repair
-that follows the tree. After the tree and that repair the flow read +0.55 ns over all paths, and the
+that follows the tree. After the tree and that repair the flow read +0.49 ns over all paths, and the
 sign-off, whose extraction reads about 0.2 ns better than the flow's, +0.68 ns on this stage. How much
 of the gain came from the tree and how much from the repair was not separated. If a later change
 pushes the stage out, the plan is a registered copy of the slot phase beside each multiplier, then
@@ -708,26 +708,31 @@ recoded multipliers and carry-save products, never another stage.
 
 **Changes by unit.** No unit needed a new structure. With the synthesis target at 10 ns, synthesis
 builds faster adders and multipliers (logic cells 35,408 to 42,631, +20%), and every class meets at
-sign-off with at least 0.58 ns. The stages outside the loop keep their schedules: the power pass still
+sign-off with at least 0.51 ns. The stages outside the loop keep their schedules: the power pass still
 reads a bin at stage 3 and writes it at stage 8 on port 0, with bins two cycles apart, so a stage
 added there must come in pairs or move its reads to port 1. The FFT butterfly and the register reads
 keep theirs too. The three port paths of the review (*Burford-SPX design review*, S2 to S4) are met as
-built: the AXI4-Lite read address to ``s_axil_rdata`` with 1.65 ns, the ready inputs to their clock
-gates with 0.68 ns, and the delay buffer's port gates with 1.64 ns, so the word address is not
+built: the AXI4-Lite read address to ``s_axil_rdata`` with 1.46 ns, the ready inputs to their clock
+gates with 0.67 ns (``res_tready``) and 0.53 ns (``spur_ready``), and the delay buffer's port gates
+with 1.53 ns, so the word address is not
 registered at the handshake, the ready gates are not moved to the pins, and the delay buffer shares
 the acceptance logic as in the 78 MHz grade. ``spur_ready`` still reaches three enable flops of the
-spur link (``pending``, ``next_rank`` and ``report_busy``), with 0.85 ns or more.
+spur link (``pending``, ``next_rank`` and ``report_busy``), with 0.63 ns or more.
 
 **Floorplan and clock tree.** Nothing moves: outline, pin shapes and order, macro places, the clock
 pins in the north channel and the tree settings are those of the 78 MHz grade, and no timing report
 asks for a macro to move. The fast netlist fills 47% of the fixed core after placement, above the
 46% at which the outline was sized. The outline is the 78 MHz block's and stays, so for the fast
 grade the utilisation is reported and the floorplan only stops outside 40 to 60%. The tree comes out
-with about 2.65 ns of insertion at ss, 0.41 ns of skew and 0.22 ns of port skew (fast record run).
+with about 3.02 ns of insertion at ss, 0.41 ns of skew and 0.28 ns of port skew (fast record run),
+against 2.40 ns, 0.27 ns and 0.17 ns in the frozen 78 MHz layout. The fast tree has twelve levels
+against ten, and the 0.28 ns of port skew is close to the sign-off's bound of 0.3 ns. The first fast
+layout, before its port buffers were held, had 2.65 ns of insertion and 0.22 ns of port skew from the
+same settings. Why the tree builder went two levels deeper was not traced.
 
 **Power and IR.** The macros draw about 7.7 mW each at 100 MHz against the 6 mW that the sign-off's
 IR analysis adds for each. The cells' currents in the fast grade's sign-off are already those of the
 workload at 100 MHz. Static drop is linear in the currents and every transfer resistance of the grid
 is positive, so raising the macro currents by 7.7 / 6 = 1.28 raises the drop by at most that factor,
-and 1.28 times the sign-off figure bounds it. The fast grade's record run reads 0.43%, so the drop
-at 7.7 mW per macro stays under 0.55%, against the limit of 3%.
+and 1.28 times the sign-off figure bounds it. The fast grade's record run reads 0.42%, so the drop
+at 7.7 mW per macro stays under 0.54%, against the limit of 3%.

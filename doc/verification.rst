@@ -156,6 +156,13 @@ Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
    * - ``TAPS`` = 6 and 12, ``lms`` and ``workload``
      - pass
 
+The 100 MHz grade uses the same RTL, testbench and cases. Its sign-off runs the bench with the core
+clock at 10 ns and the register clock at 20 ns (``design_fast.json``), on the RTL and, from three random
+starts and from all ones, on its synthesized and final netlists. In the fast grade's record run all
+eleven runs passed at every level, with the same figures as above (4.0 cycles per sample, 4,096 per
+spectrum, residual latency 6 and 6 cycles, LMS update 2 cycles), and the same coverage and mutant
+results, survivors included.
+
 Mutants that survive
 --------------------
 

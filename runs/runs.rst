@@ -109,6 +109,42 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 22
      - 0
      - 45.60%
+   * - `Speed grade`_, fast grade at 10 ns on the updated kit, trial with the RTL of 903aa49
+     - 38a1da4
+     - placement
+     - -0.029
+     - -0.029
+     - +0.142
+     - 201
+     -
+     - 46% (flow)
+   * - `Speed grade`_, first fast layout, record run (views comparison failed on two inputs)
+     - 38a1da4
+     - GDS, full sign-off in both modes
+     - +0.582
+     - 0
+     - +0.106 (ff)
+     - 201
+     - 0
+     - 47.17%
+   * - `Speed grade`_, fast layout with the port nets held (slew on ``test_mode``)
+     - f55116d
+     - GDS, full sign-off, electrical failed
+     - +0.486
+     - 0
+     - +0.086 (ff)
+     - 148
+     - 0
+     - 46.95%
+   * - `Speed grade`_, final fast layout, record run
+     - a3a18d5
+     - GDS, full sign-off in both modes
+     - +0.509
+     - 0
+     - +0.096 (ff)
+     - 148
+     - 0
+     - 46.91%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
@@ -116,3 +152,4 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
 .. _Closure: closure.rst
 .. _Kit-update ECO: kit_update_eco.rst
 .. _Power recovery: power_recovery.rst
+.. _Speed grade: speed_grade.rst
