@@ -5,88 +5,110 @@ ideal transmit reference and the feedback-receiver observation, cancels the refe
 observation with an 11-tap complex sign-error LMS filter, streams the residual out on AXI4-Stream,
 and transforms every other 512-sample residual frame to report the eight strongest spurs above a
 threshold. It is one flat sky130hd block, `spx`, at 78 MHz: about 35,000 logic cells and seven
-SRAM macros, with an AXI4-Lite register slave on a divided clock.
+SRAM macros, with an AXI4-Lite register slave on a divided clock. A faster grade of the same RTL runs
+at 100 MHz on the updated kit in the same outline.
 
 <img src="runs/final_layout.png" width="560" alt="Routed spx: two macro rows around the central logic band">
 
 ## Status
 
-**Release 1.1 is commit 2101226.** From a clean checkout of that commit, with the locked limits
-beside it, an empty build folder and an empty HOME, `make signoff SIGNOFF_DEFS=--release` rebuilt both
-layouts from the RTL in 54 minutes and ended `SIGNOFF PASS spx-base: 31 passed` and `SIGNOFF PASS
-spx-eco: 32 passed` under the release bars (lock compared, record within 2%, every fault planted, those
-marked for release included), and every own check passed. `make views` then built and read back the
-views of both layouts (63 of 63 checks each, and both planted view faults caught). Later commits change
-documents only.
+**Release 1.2** adds the 100 MHz grade. It is built from the same RTL as the 78 MHz grade, and
+from the release commit, with the locked limits beside it, an empty build folder and an empty HOME,
+`make signoff SIGNOFF_DEFS=--release` rebuilds all three layouts and signs all three off. The release
+commit and its run are named here once that run has passed.
 
-Release 1.1 recovers power on the workload: 79.76 mW on the frozen layout and 81.14 mW on the ECO layout,
-against 94.0 and 95.0 mW, which the sign-off now holds as goals ([power recovery record](runs/power_recovery.rst)).
-Release 1.0 was commit 59e212e, at 99.40 mW (frozen) and 100.91 mW (ECO).
+Release 1.1 was commit 2101226: the 78 MHz grade on both kits, 79.76 mW (frozen) and 81.14 mW (ECO) on
+the workload, setup at ss +1.211 / +0.969 ns, `SIGNOFF PASS spx-base` and `spx-eco` from a clean release
+run ([power recovery record](runs/power_recovery.rst)). Release 1.0 was commit 59e212e.
 
-RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11), which added the clock gates that the
-power report asked for. A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11). Release 1.2 changes no RTL: the trial at
+10 ns met every path class within 0.03 ns at placement and with 0.51 ns at sign-off, so the 78 MHz
+layouts are rebuilt identical to release 1.1's ([speed grade record](runs/speed_grade.rst)). A later
+RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Two routed layouts are handed over. The **frozen layout** on the installed kit is **signed off**:
-`SIGNOFF PASS spx-base`. The **ECO layout** takes the kit update (met1 to met4 capacitance +12%, banned
-cells) on the frozen layout and is **signed off**: `SIGNOFF PASS spx-eco` ([ECO
-record](runs/kit_update_eco.rst)). The figures below come from the record runs of commit 975e2b1
-(`runs/signoff.csv`), and the release run of 2101226 rebuilt the same layouts and measured the same
-figures, in both modes, `func` and `shift`, at the ss, tt and ff corners with extracted parasitics. The
-SRAMs have typical-only views, so their timing and power figures are estimates.
+Three routed layouts are handed over, all **signed off**:
 
-| Target (specification) | Limit | Frozen layout | ECO layout |
-|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 78 MHz (12.82 ns) | setup +1.211 ns (func), +21.88 ns (shift) | setup +0.969 ns, +21.73 ns |
-| Setup at tt / ff | no negative slack | +4.025 / +4.761 ns | +3.890 / +4.681 ns |
-| Hold at ss / tt / ff, 50 ps uncertainty | no negative slack | +0.456 / +0.186 / +0.089 ns | +0.610 / +0.273 / +0.150 ns |
-| Banned cells of the kit update | none after the ECO | 2,408 (kit as installed) | 0 |
-| Outline, pins, pin order, macros, clock tree | as frozen | die 3,039.68 x 1,534.08 um, 4,663,112 um2 | identical (sign-off `frozen`, own macro check); largest cell move 8.16 um |
-| Die area goal | 4,650,000 to 4,676,000 um2 | 4,663,112 um2 | 4,663,112 um2 |
-| Utilization, 2:1, long side east-west | 46% | 45.56% | 45.60% |
-| Logic cells | about 38,000 | 35,408 ([by unit](runs/sizing.rst)) | same netlist, cells swapped |
-| Clock insertion at ss (`core_clk`), skew, port skew | (figures only) | 2.40 ns, 0.272 ns, 0.175 ns | 2.50 ns, 0.295 ns, 0.156 ns |
-| Static IR drop, fed at the met5 strap ends | 3% per rail | 0.303% | 0.311% |
-| DRC, LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Signal layers | met1 to met4 | no net above met4 | no net above met4 |
-| Throughput | 1 sample per 4 cycles | 4.0 cycles per sample | (RTL) |
-| Spectrum rate | 1 per 4,096 cycles | 4,096 cycles per spectrum | (RTL) |
-| Observation to residual latency | at most 10 cycles, fixed | 6 cycles, min = max | (RTL) |
-| LMS error to coefficients in use | at most 8 cycles | 2 cycles, measured by the testbench (`lms` run) | (RTL) |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.7%, 98.5%; 28 of 30, 19 of 20 | (RTL) |
-| Power on the workload, glitch power not counted | goal 94.0 / 95.0 mW | 79.76 mW, clock 5.46 mW, macros 46.86 mW (estimate) | 81.14 mW, clock 5.70 mW |
+- the **frozen layout**, 78 MHz on the installed kit: `SIGNOFF PASS spx-base`;
+- the **ECO layout**, the kit update (met1 to met4 capacitance +12%, banned cells) by ECO on the frozen
+  layout: `SIGNOFF PASS spx-eco` ([ECO record](runs/kit_update_eco.rst));
+- the **fast layout**, 100 MHz, a fresh implementation on the updated kit in the frozen outline, with
+  its pins, pin order and macro places: `SIGNOFF PASS spx-fast` ([speed grade
+  record](runs/speed_grade.rst)).
 
-Testbench figures come from the sign-off's bench check on the RTL and hold for both layouts, whose
-netlists the sign-off proves equal to it.
+Figures come from the record runs in `runs/signoff.csv` and their reports: the frozen and ECO layouts'
+from commit 975e2b1 (release 1.1, rebuilt identical since), the fast layout's from commit a3a18d5
+(recorded in cc2cfc8). All are in both modes, `func` and `shift`, at the ss, tt and ff corners with
+extracted parasitics. The SRAMs have typical-only views, so their timing and power figures are
+estimates.
 
-Closed: the specification, the reference model, the RTL, the testbench, both layouts and their full
+<img src="runs/fast_layout.png" width="560" alt="Routed fast layout: the same macro rows and pins, with a denser central logic band">
+
+| Target (specification) | Limit | Frozen layout, 975e2b1 | ECO layout, 975e2b1 | Fast layout, a3a18d5 |
+|---|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C | 78 MHz (12.82 ns); fast grade 100 MHz (10.00 ns) | setup +1.211 ns (func), +21.88 ns (shift) | setup +0.969 ns, +21.73 ns | setup +0.509 ns (func), +22.11 ns (shift) at 10 ns |
+| Setup at tt / ff | no negative slack | +4.025 / +4.761 ns | +3.890 / +4.681 ns | +1.811 / +2.280 ns |
+| Hold at ss / tt / ff, 50 ps uncertainty | no negative slack | +0.456 / +0.186 / +0.089 ns | +0.610 / +0.273 / +0.150 ns | +0.357 / +0.180 / +0.096 ns |
+| Register clock | 39 MHz; fast grade 50 MHz | met (in the figures above) | met | met |
+| Kit | installed; updated for the ECO and fast layouts | installed | updated | updated from synthesis on |
+| Banned cells of the kit update | none on the updated kit | 2,408 (kit as installed) | 0 | 0 |
+| Outline, pins, pin order, macros | as frozen | die 3,039.68 x 1,534.08 um | identical, clock tree too; largest cell move 8.16 um | identical (sign-off `frozen`, own macro check) |
+| Die area goal | 4,650,000 to 4,676,000 um2 | 4,663,112 um2 | 4,663,112 um2 | 4,663,112 um2 |
+| Utilization in the outline | 46% (78 MHz); reported for the fast grade | 45.56% | 45.60% | 46.91% |
+| Logic cells | about 38,000 | 35,408 ([by unit](runs/sizing.rst)) | same netlist, cells swapped | 42,631 ([by unit](runs/speed_grade.rst)) |
+| Clock insertion at ss (`core_clk`), skew, port skew | (figures only) | 2.40 ns, 0.272 ns, 0.175 ns | 2.50 ns, 0.295 ns, 0.156 ns | 3.02 ns, 0.408 ns, 0.280 ns |
+| Static IR drop, fed at the met5 strap ends, 6 mW per macro | 3% per rail | 0.303% | 0.311% | 0.421% (under 0.54% at 7.7 mW per macro) |
+| DRC, LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Signal layers | met1 to met4 | no net above met4 | no net above met4 | no net above met4 |
+| Throughput | 1 sample per 4 cycles | 4.0 cycles per sample | (RTL) | 4.0 cycles per sample at 10 ns (25 Msps) |
+| Spectrum rate | 1 per 4,096 cycles | 4,096 cycles per spectrum | (RTL) | 4,096 cycles |
+| Observation to residual latency | at most 10 cycles, fixed | 6 cycles, min = max | (RTL) | 6 cycles, min = max |
+| LMS error to coefficients in use | at most 8 cycles | 2 cycles, measured by the testbench (`lms` run) | (RTL) | 2 cycles |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.7%, 98.5%; 28 of 30, 19 of 20 | (RTL) | the same RTL and results |
+| Power on the workload, glitch power not counted | goal 94.0 / 95.0 mW; none for the fast grade | 79.76 mW, clock 5.46 mW, macros 46.86 mW (estimate) | 81.14 mW, clock 5.70 mW | 100.29 mW at 100 MHz, clock 7.86 mW, macros 48.21 mW (estimate) |
+| Models against flat timing, four port conditions | 5 ps + 1% | within +6.9 / -5.7 ps | within +9.7 / -6.7 ps | within +7.3 / -6.4 ps |
+
+Testbench figures come from the sign-off's bench check on the RTL, at 12.82 ns for the 78 MHz grade and
+at 10 ns for the fast grade, and hold for every layout, whose netlists the sign-off proves equal to the
+RTL and runs through the testbench.
+
+Closed: the specification, the reference model, the RTL, the testbench, the three layouts and their full
 sign-off, the power recovery and its goals, the kit update and its exact list check, the ECO with its
-own checks (banned cells, macro placement, cell moves) and their planted faults, the hand-off views
-with shift-mode models and their comparison with flat timing, and the hand-off notes ([hand-off
-notes](doc/integration.rst)).
+own checks (banned cells, macro placement, cell moves) and their planted faults, the fast grade with its
+own checks (scan shift, floorplan and outline, macro places and pins against the frozen layout, banned
+cells, cells by unit) and the period goal of 10 ns, the hand-off views of all three layouts with
+shift-mode models compared with flat timing at four port conditions, and the hand-off notes, the fast
+grade's included ([hand-off notes](doc/integration.rst)).
 
 Open, and why:
 
 - The LMS update latency is measured in the `lms` run, not in `workload`, because the testbench may not
   look inside the design and aimed register reads would change the workload's traffic and power.
 - The SRAMs have typical-only views: their timing and power are estimates with a 10% derate and a 6 mW
-  allowance each. Their Liberty clock power does not depend on the select, so the 13.7 mW that the SRAM
-  port gates save is an estimate of the same kind.
-- A mutant of release 1.1 survives (the FFT's bin-read select of one SRAM stuck open, which changes power
-  only). It is listed in *Burford-SPX verification* rather than in `tb/pending`, because the mutants
-  check passes and the sign-off rejects a pending row under which nothing fails.
-- The models are compared with flat timing at one input transition and one load only.
+  allowance each (7.7 mW is the fast grade's own estimate). Their Liberty clock power does not depend on
+  the select, so the 13.7 mW that the SRAM port gates save is an estimate of the same kind.
+- Three mutants survive (the FFT's bin-read select of one SRAM stuck open, which changes power only, and
+  two of the delay buffer's held-write logic). They are listed in *Burford-SPX verification* rather than
+  in `tb/pending`, because the mutants check passes and the sign-off rejects a pending row under which
+  nothing fails.
+- The fast layout's port skew is 0.280 ns against the sign-off's 0.3 ns, and its tree came out two
+  levels deeper than the first fast layout's from the same settings; the cause was not traced.
+- The 78 MHz layouts keep three port nets of 290 to 330 um, which the fast grade's flow no longer
+  allows; their models still compare within tolerance, and those layouts stay frozen.
+- The path-class script reads output ports about 0.2 ns lower than the sign-off's timer; the sign-off's
+  figures are the ones quoted.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing (the test command that CI runs): model unit tests, generated files against their generators, the kit update check and its fault, the sign-off tool's lock, design, bench, coverage and mutant checks, the testbench at other filter lengths, and the flow through placement with equivalence, early sign-off, the floorplan check, the unit count and the scan and four-state simulations |
+| `make ci` | The checks of every landing (the test command that CI runs): model unit tests, generated files against their generators, the kit update check and its fault, the sign-off tool's lock, design, bench, coverage and mutant checks, the testbench at other filter lengths, the flow through placement with equivalence, early sign-off, the floorplan check, the unit count and the scan and four-state simulations, and the fast grade through placement with its early sign-off, floorplan check and equivalence |
 | `make cases` | Regenerates the testbench's stimulus and expected outputs from the reference model |
 | `make synth`, `make place`, `make route`, `make gds` | Synthesis, placement, routing and the GDS of the frozen layout in `build/spx/` |
 | `make kit-update`, `make impact`, `make eco`, `make eco-gds` | The updated kit files, the frozen layout timed with them, and the ECO layout in `build/spx-eco/` |
-| `make signoff` | Rebuilds both layouts from the RTL, signs off both (`spx-base`, `spx-eco`) and runs the own checks: scan shift on both netlists, four-state reset, final floorplan and outline, cells by unit, kit update, power feed points, banned cells, macro placement, ECO cell moves, twiddle ROM |
-| `make views` | The hand-off views of both layouts, functional and shift models compared with flat timing, read back, and two planted view faults (after `make signoff`) |
+| `make fast-place`, `make fast` | The fast grade (`GRADE=fast`) through placement, and to the routed layout, its GDS, picture and timing, in `build/spx-fast/` |
+| `make fast-classes` | The worst setup path of each class of the fast grade, placed and routed |
+| `make signoff` | Rebuilds the three layouts from the RTL, signs off all three (`spx-base`, `spx-eco`, `spx-fast`) and runs the own checks: scan shift on all three netlists, four-state reset, final floorplan and outline, cells by unit, kit update, power feed points, banned cells, macro placement, ECO cell moves, the fast layout's macros, pins and outline against the frozen layout, twiddle ROM |
+| `make views` | The hand-off views of the three layouts, functional and shift models compared with flat timing at four port conditions, read back, and two planted view faults (after `make signoff`) |
 | `python3 scripts/power_groups.py` | Power on the workload by class and by unit, from the sign-off's per-instance power table |
 | `make paths` | The 20 worst setup and hold paths of the frozen layout, by class |
 | `make taps`, `make unit-sizes` | Synthesis at several values of `TAPS`, and logic cells by unit |
@@ -105,9 +127,9 @@ team's tools, which `tools/README.rst` names with their versions and roles.
 | `rtl/` | SystemVerilog, one module per file, top `spx` |
 | `model/` | Bit-exact Python reference model, its unit tests, the testbench case generator |
 | `tb/`, `tests/cases/` | Self-checking top-level testbench and its generated stimulus and expected outputs |
-| `constraints/` | SDC files by mode, `func` and `shift` |
-| `flow/` | Tcl flow library with the block's setup, floorplan, grid, clock and ECO files, driven by make |
-| `signoff/` | Sign-off configuration with its two variants (`base`, `eco`), the specification's limits, and the pending list |
-| `runs/` | Table of runs, a record of each run that decided something, the layout picture and the sign-off figures |
+| `constraints/` | SDC files by mode, `func` and `shift`; the core period comes from `SPX_CORE_PERIOD` (12.82 ns unless set) |
+| `flow/` | Tcl flow library with the block's setup, floorplan, grid, clock, ECO, kit and fast-grade files, driven by make |
+| `signoff/` | Sign-off configuration with its three variants (`base`, `eco`, `fast`), the specification's limits, and the pending list |
+| `runs/` | Table of runs, a record of each run that decided something, the layout pictures (`final_layout.png` and `fast_layout.png`, written by the flow's picture step and copied here) and the sign-off figures |
 | `tests/` | Generated testbench cases, scan and four-state benches, planted faults for the own checks |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
