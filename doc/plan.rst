@@ -610,7 +610,7 @@ ss in the fast grade's sign-off timing (run record *Speed grade*).
      - 3.22 ns
      - 10.00 - 6.4 - 0.38, for clock to Q, wire and the output buffer
      - +0.62 ns
-   * - Ready inputs to plain flops
+   * - Ready inputs to flops
      - about 2.9 ns
      - 10.00 - 6.4 - 0.38 = 3.22 ns, less the flop's setup
      - +0.63 ns

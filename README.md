@@ -75,7 +75,8 @@ Closed: the specification, the reference model, the RTL, the testbench, the thre
 sign-off, the power recovery and its goals, the kit update and its exact list check, the ECO with its
 own checks (banned cells, macro placement, cell moves) and their planted faults, the fast grade with its
 own checks (scan shift, floorplan and outline, macro places and pins against the frozen layout, banned
-cells, cells by unit) and the period goal of 10 ns, the hand-off views of all three layouts with
+cells, cells by unit; the four-state reset check runs on the RTL, which both grades share) and the
+period goal of 10 ns, the hand-off views of all three layouts with
 shift-mode models compared with flat timing at four port conditions, and the hand-off notes, the fast
 grade's included ([hand-off notes](doc/integration.rst)).
 
