@@ -8,7 +8,8 @@ on ``reg_clk`` and is told of events by one level interrupt. This page gives eve
 seen at the ports and registers. The arithmetic behind the residual and the reports is defined in
 the plan (*Burford-SPX plan*, sections *Canceller* and *Spectrum path*).
 
-All times are in core cycles of ``core_clk`` (12.82 ns) unless a ``reg_clk`` cycle is named. An
+All times are in core cycles of ``core_clk`` (12.82 ns, 10.00 ns in the fast grade) unless a ``reg_clk``
+cycle is named. An
 edge means a rising edge. A signal is *sampled at edge t* when the block, or the device that
 receives it, registers it at edge t.
 
@@ -28,12 +29,12 @@ Ports
      - in
      - 1
      -
-     - Core clock, 78 MHz. Every datapath unit, the macros and both stream interfaces.
+     - Core clock, 78 MHz (100 MHz in the fast grade). Every datapath unit, the macros and both stream interfaces.
    * - ``reg_clk``
      - in
      - 1
      -
-     - Register clock, 39 MHz, made outside by dividing the source of ``core_clk`` by two. Its
+     - Register clock, 39 MHz (50 MHz in the fast grade), made outside by dividing the source of ``core_clk`` by two. Its
        rising edges coincide with every other rising edge of ``core_clk``.
    * - ``core_rst_n``
      - in
