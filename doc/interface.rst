@@ -8,9 +8,9 @@ on ``reg_clk`` and is told of events by one level interrupt. This page gives eve
 seen at the ports and registers. The arithmetic behind the residual and the reports is defined in
 the plan (*Burford-SPX plan*, sections *Canceller* and *Spectrum path*).
 
-All times are in core cycles of ``core_clk`` (12.82 ns, 10.00 ns in the fast grade) unless a ``reg_clk``
-cycle is named. An edge means a rising edge. A signal is *sampled at edge t* when the block, or the device that
-receives it, registers it at edge t.
+All times are in core cycles of ``core_clk`` (12.82 ns, 10.00 ns in the fast grade) unless a
+``reg_clk`` cycle is named. An edge means a rising edge. A signal is *sampled at edge t* when the
+block, or the device that receives it, registers it at edge t.
 
 Ports
 -----
