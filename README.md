@@ -12,10 +12,15 @@ at 100 MHz on the updated kit in the same outline.
 
 ## Status
 
-**Release 1.2** adds the 100 MHz grade. It is built from the same RTL as the 78 MHz grade, and
-from the release commit, with the locked limits beside it, an empty build folder and an empty HOME,
-`make signoff SIGNOFF_DEFS=--release` rebuilds all three layouts and signs all three off. The release
-commit and its run are named here once that run has passed.
+**Release 1.2 is commit 50c9b8d.** It adds the 100 MHz grade, built from the same RTL as the 78 MHz
+grade. From a clean checkout of that commit, with the locked limits beside it, an empty build folder
+and an empty HOME, `make signoff SIGNOFF_DEFS=--release` rebuilt all three layouts from the RTL in 89
+minutes and ended `SIGNOFF PASS spx-base: 31 passed`, `SIGNOFF PASS spx-eco: 32 passed` and `SIGNOFF
+PASS spx-fast: 32 passed` under the release bars (lock compared, record within 2%, every fault planted,
+those marked for release included), and every own check passed. `make views` then built and read back
+the views of all three layouts (85 of 85 checks each, both planted view faults caught, in 4 minutes).
+The release run measured every figure below again, equal to the record runs. Later commits change
+documents only.
 
 Release 1.1 was commit 2101226: the 78 MHz grade on both kits, 79.76 mW (frozen) and 81.14 mW (ECO) on
 the workload, setup at ss +1.211 / +0.969 ns, `SIGNOFF PASS spx-base` and `spx-eco` from a clean release
