@@ -145,6 +145,15 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 148
      - 0
      - 46.91%
+   * - Release 1.2 run of all three layouts from a clean checkout, ``--release``, then ``make views``
+     - 50c9b8d
+     - GDS, full sign-off of ``spx-base``, ``spx-eco`` and ``spx-fast``, views
+     - +1.211 / +0.969 / +0.509
+     - 0
+     - +0.089 / +0.150 / +0.096 (ff)
+     - 22 / 22 / 148
+     - 0
+     - 45.56 / 45.60 / 46.91%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
