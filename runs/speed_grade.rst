@@ -49,7 +49,7 @@ the multiplier, 9.2 ns of data arrival against 9.1 ns required with ideal clocks
 Decision
 --------
 
-No RTL change. The issue's bar for the trial, placed timing within about 5% of the period with scan,
+No RTL change. The bar set for the trial, placed timing within about 5% of the period with scan,
 gates, derates and uncertainty in, was met at the first placement, and every class that the plan
 budgets apart met with margin: the ready inputs had 0.26 ns to a plain flop and 1.01 ns to a clock
 gate, the AXI4-Lite read address 1.70 ns, the delay buffer's port gates over 1.5 ns and the macro read
