@@ -75,8 +75,16 @@ set_output_delay {*}$core_ref -max 6.4 $core_scan_out
 set_output_delay {*}$core_ref -min 0.0 $core_scan_out
 
 # North scan enable, timed only where the flow leaves it free
+# Sign-off holds scan enable constant in both modes: it changes only between shift cycles of 50 ns, where the
+# test ports have a 10 ns budget. The flow times it against the core clock only so that repair builds its tree
+# and pads the shift paths for hold. The stream budget of 5.8 ns stands unless the flow names another delay in
+# spx_scan_en_delay.
 if {[info exists ::spx_scan_free] && $::spx_scan_free} {
-  set_input_delay {*}$core_ref -max 5.8 [get_ports scan_en]
+  set scan_en_delay 5.8
+  if {[info exists ::spx_scan_en_delay]} {
+    set scan_en_delay $::spx_scan_en_delay
+  }
+  set_input_delay {*}$core_ref -max $scan_en_delay [get_ports scan_en]
   set_input_delay {*}$core_ref -min 0.0 [get_ports scan_en]
 }
 

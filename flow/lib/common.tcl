@@ -28,6 +28,9 @@ proc read_timing_views {} {
 # A constraint that names nothing stops the flow.
 proc read_constraints {} {
   set ::spx_scan_free 1
+  if {[info exists ::scan_enable_delay]} {
+    set ::spx_scan_en_delay $::scan_enable_delay
+  }
   with_output_to_variable sdc_log [list read_sdc $::constraints]
   puts -nonewline $sdc_log
   if {[regexp {WARNING STA-} $sdc_log]} {
