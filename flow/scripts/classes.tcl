@@ -33,6 +33,27 @@ if {$stage in {2_floorplan 3_place}} {
   set ::clock_tree_built 1
 }
 set ::spx_scan_free 0
+
+# Output budgets as the sign-off timer reads them
+# This timer takes the reference register of an output budget at its early clock arrival for setup, with
+# reconvergence credit for the trunk alone, and so read the east outputs about 0.2 ns below the sign-off,
+# which takes that register's late arrival. Each output's setup budget is therefore set against the
+# reference register's late arrival, with the capture at the port.
+rename set_output_delay ::classes_set_output_delay
+proc set_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  set max [lsearch -exact $args -max]
+  if {$at < 0 || $max < 0} {
+    return [::classes_set_output_delay {*}$args]
+  }
+  set pin [lindex $args $at+1]
+  set arrival [get_property $pin arrival_max_rise]
+  set args [lreplace $args $at $at+1]
+  set max [lsearch -exact $args -max]
+  set delay [lindex $args $max+1]
+  set args [lreplace $args $max+1 $max+1 [expr {$delay - $arrival}]]
+  return [::classes_set_output_delay {*}$args]
+}
 read_sdc $env(FLOW_MODE_SDC)
 
 # Class of one path, from its ends
