@@ -181,7 +181,7 @@ def check_core(report, layout, settings, sizes, low, high):
     report.check("cell sizes", not missing, f"{len(missing)} masters without a LEF size {sorted(missing)[:5]}")
     utilisation = area / (width * height)
     report.check("utilisation", low <= utilisation <= high,
-                 f"{100 * utilisation:.1f}% of the core (cells, taps and macros, no fillers or decaps), allowed {100 * low:.1f} to {100 * high:.1f}%")
+                 f"{100 * utilisation:.2f}% of the core (cells, taps and macros, no fillers or decaps), allowed {100 * low:.2f} to {100 * high:.2f}%")
 
 
 def macro_boxes(layout, sizes, settings):
