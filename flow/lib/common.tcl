@@ -228,6 +228,34 @@ proc buffer_far_inputs {limit cell} {
   log_step "ports: $count input ports far from their loads buffered at the pin"
 }
 
+# Move the buffer of each output port that stands more than half the limit from its pin to the pin,
+# so that legalising leaves it within the limit
+proc move_far_output_buffers {limit} {
+  set core [[block] getCoreArea]
+  set inset [um 2.0]
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$name in $::static_ports} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $x) + abs($iy - $y) <= [um $limit] / 2} continue
+      set nx [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - 4 * $inset)}]
+      set ny [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - 4 * $inset)}]
+      $inst setLocation $nx $ny
+      incr count
+    }
+  }
+  log_step "ports: $count output buffers far from their pins moved to the pin"
+}
+
 # Keep every signal port on its own buffer
 # Repair otherwise replaces some port buffers with buffers of its own deep inside the core.
 proc hold_port_nets {} {
@@ -240,6 +268,25 @@ proc hold_port_nets {} {
   }
   set_dont_touch $names
   log_step "ports: [llength $names] port nets held against repair"
+}
+
+# Keep the buffer of every signal port in place once it is legal
+# Repair moves cells along late paths, and a port buffer drawn away from its pin would lengthen the port
+# net that the timing models cannot carry.
+proc lock_port_buffers {} {
+  set count 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $::clock_pins || $name in $::static_ports} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      $inst setPlacementStatus LOCKED
+      incr count
+    }
+  }
+  log_step "ports: $count port buffers locked in place"
 }
 
 # Cut global routing capacity by layer
@@ -304,6 +351,34 @@ proc report_clock_figures {name} {
   }
   close $report
   log_step "clock figures in $path"
+}
+
+# Delay the leaf nets of a clock whose registers arrive well before the clock's mean
+# Each leaf net (a net that drives register clock pins) whose registers arrive on average more than the
+# limit before the mean of all registers gets one clock buffer at its driver, sized by its load.
+# Returns the buffers inserted.
+proc delay_early_leaves {clock limit corner} {
+  set mean [register_clock_mean $clock $corner]
+  set kind [expr {$corner eq "fast" ? "min" : "max"}]
+  set leaves [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set dbpin [sta::sta_to_db_pin $pin]
+    if {[[[$dbpin getInst] getMaster] isBlock]} continue
+    dict lappend leaves [[$dbpin getNet] getName] [get_property $pin arrival_${kind}_rise]
+  }
+  set inserted {}
+  dict for {net times} $leaves {
+    set sinks [llength $times]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / $sinks}]
+    if {$leaf_mean >= $mean - $limit} continue
+    set cell [expr {$sinks <= 12 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
+    lappend inserted [insert_buffer -buffer_cell $cell -net $net -buffer_name ${clock}_early_delay \
+      -net_name ${clock}_early_delayed]
+    log_step [format "clock: leaf %s of %d registers at %.3f ns, %.3f ns before the mean, delayed by a %s" \
+      $net $sinks $leaf_mean [expr {$mean - $leaf_mean}] $cell]
+  }
+  log_step [format "clock: %d leaf nets of %s delayed, mean %.3f ns at the %s corner" [llength $inserted] $clock $mean $corner]
+  return $inserted
 }
 
 # Count the markers in a router DRC report

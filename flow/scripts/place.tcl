@@ -29,6 +29,7 @@ repair_design
 # then kept from repair.
 if {$hold_port_buffers} {
   buffer_far_inputs $port_net_limit $port_buffer_cell
+  move_far_output_buffers $port_net_limit
   hold_port_nets
 }
 
@@ -37,6 +38,7 @@ if {$hold_port_buffers} {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
+if {$hold_port_buffers} { lock_port_buffers }
 global_connect
 check_macros
 check_supplies

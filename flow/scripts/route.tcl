@@ -20,8 +20,19 @@ report_stage 5_0_grt
 # Repair timing on the global routes
 log_step "timing repair on global routes"
 global_route -start_incremental
+if {$early_leaf_limit > 0.0} {
+  set early [delay_early_leaves $scan_core_clock $early_leaf_limit slow]
+  if {[llength $early]} {
+    set_dont_touch $early
+    estimate_parasitics -global_routing
+  }
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+if {$setup_repair_fallback ne "" && [worst_slack -max] < $setup_repair_fallback} {
+  log_step [format "setup repair leaves %.3f ns: repair again on every path" [worst_slack -max]]
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -1,6 +1,10 @@
 # spx clock trees
 
 # Tree settings
+# The 78 MHz grade builds the tree from every cell below and stops the register-clock delay within half a
+# buffer of the core tree. A grade may leave cells out (clock_tree_left_out) and keep the register tree
+# from ending later than the core tree (clock_balance_early).
+if {![info exists clock_balance_early]} { set clock_balance_early 0 }
 set clock_buffer_cell sky130_fd_sc_hd__clkbuf_4
 set clock_balance_corner slow
 set sram_clock_pins {clk0 clk1}
@@ -10,6 +14,13 @@ set clock_tree_cells {
   sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
   sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
   sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+# A grade may leave cells out of the tree.
+if {[info exists clock_tree_left_out]} {
+  set clock_tree_cells [lmap cell $clock_tree_cells {
+    if {$cell in $clock_tree_left_out} continue
+    set cell
+  }]
 }
 
 # Build the trees
@@ -32,13 +43,25 @@ set gap [clock_gap]
 set step 0.0
 set delay_cells {}
 while {$gap > $step / 2.0} {
+  # Where the grade asks for it, a buffer that would make the register tree later than the core tree is
+  # taken back, so that the register tree ends no more than one buffer early.
+  if {$clock_balance_early} { begin_trial }
   set cell [insert_buffer -buffer_cell $clock_buffer_cell -net $scan_reg_clock \
     -buffer_name ${scan_reg_clock}_delay -net_name ${scan_reg_clock}_delayed]
-  lappend delay_cells $cell
   estimate_parasitics -placement
   set last $gap
   set gap [clock_gap]
   set step [expr {$last - $gap}]
+  if {$clock_balance_early} {
+    if {$gap < 0.0} {
+      end_trial -undo
+      estimate_parasitics -placement
+      set gap [clock_gap]
+      break
+    }
+    end_trial -keep
+  }
+  lappend delay_cells $cell
   if {$step <= 0.0 || [llength $delay_cells] > 40} {
     error "clock: the delay at the $scan_reg_clock root does not close the gap of $last ns"
   }

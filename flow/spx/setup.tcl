@@ -102,6 +102,10 @@ set static_ports {test_mode}
 # pads hold to 0.1 ns at the fast corner because the sign-off extraction differs from the flow's estimates.
 set setup_margin 0.30
 set hold_margin 0.10
+# Setup repair after the tree and on global routes resizes cells on every path as it sees fit. A grade
+# that narrows it may name a worst slack below which the repair runs again on every path; empty is never.
+set setup_repair_options {}
+set setup_repair_fallback {}
 
 # Global routing
 # Capacity cuts per layer, set only for routing so that the placer does not inflate cells by them.
@@ -109,6 +113,9 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_setup_floor -0.10
+# Leaf nets of the core clock that arrive this much before its mean on global routes get a delay buffer;
+# 0 leaves the tree as built.
+set early_leaf_limit 0.0
 
 # Filler cells, decaps first
 set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
