@@ -44,10 +44,12 @@ fast-macros-check-bad: $(BUILD)/6_final.def
 	python3 scripts/check_macros_frozen.py --frozen $(BUILD)/6_final.def --eco $(FAST_BUILD)/6_final.def \
 		--plant-move $(FAST_CHECKS)/moved_macro.def
 
-# Floorplan of the fast layout: macro places, insets, pins and outline, with the utilisation only reported
+# Floorplan of the fast layout: macro places, insets, pins and outline, and the utilisation that the power
+# and area recovery reached, 46.04% of the core (the release 1.2 layout filled 46.91%)
+FAST_UTILISATION ?= 0.40 0.4605
 fast-check-floorplan:
 	@$(FAST_MAKE) $(FAST_BUILD)/6_final.def
-	$(CHECK_FLOORPLAN) --def $(FAST_BUILD)/6_final.def --utilisation 0.40 0.60
+	$(CHECK_FLOORPLAN) --def $(FAST_BUILD)/6_final.def --utilisation $(FAST_UTILISATION)
 
 # No banned cell anywhere in the fast layout
 fast-banned-check: $(KIT_FILES)

@@ -44,6 +44,24 @@ reason = "The fast grade replaces the 78 MHz block in the same SoC floorplan, so
 figure = "period_ns"
 max = 10.0
 
+# Power on the sign-off workload, and the core clock's insertion, skew and port skew, held since the
+# power and area recovery of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 95.0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.65
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.408
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.22
+
 # Faults for the fast layout's own checks
 [[fault]]
 name = "fast_scan_chain_swap"
