@@ -21,7 +21,7 @@ ORIGINS = (
     ("ports", "placement: port buffers (buffer_ports, buffers at far pins)"),
     ("design", "placement: design repair for slew, capacitance and fanout"),
     ("placement timing", "placement: timing-driven placement's buffering for setup"),
-    ("tree", "clock tree: tree buffers and the register-clock delay"),
+    ("tree", "clock tree: tree buffers, the register-clock delay and early-leaf delays"),
     ("tree timing", "after the tree: setup repair, buffering and rebuilt logic"),
     ("tree design", "after the tree: design repair"),
     ("route timing", "global route: setup repair, buffering and rebuilt logic"),
@@ -67,7 +67,7 @@ def origin(name, stage):
         return "synthesis"
     if leaf.startswith(("input", "output", "port_buffer")):
         return "ports"
-    if leaf.startswith(("clkbuf", "clkload", "reg_clk_delay", "core_clk_delay")):
+    if leaf.startswith(("clkbuf", "clkload", "reg_clk_delay", "core_clk_delay", "core_clk_early_delay")):
         return "tree"
     if leaf.startswith("hold"):
         return "hold"
@@ -174,6 +174,22 @@ def main():
             if driver and driver not in unit:
                 unit[driver] = unit[name]
                 frontier.append(driver)
+    # Standard cells of the final layout by unit: logic, buffers and flops, with their areas
+    by_cells = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for name, master in final.items():
+        kind = short(master)
+        if master.startswith("sky130_sram") or kind.startswith(("fill", "decap", "tapvpwrvgnd", "diode")):
+            continue
+        owner = unit.get(name, "ports and top")
+        column = 2 if is_buffer(master) else 0
+        by_cells[owner][column] += 1
+        by_cells[owner][column + 1] += sizes.get(master, 0.0)
+    rows = [(owner, v[0], f"{v[1]:.0f}", v[2], f"{v[3]:.0f}", v[0] + v[2], f"{v[1] + v[3]:.0f}")
+            for owner, v in sorted(by_cells.items(), key=lambda item: -(item[1][1] + item[1][3]))]
+    print(table("Standard cells of the final layout by unit (flops with logic; taps, fillers, decaps and diodes "
+                "left out); areas in um2",
+                ("Unit", "Logic and flops", "um2", "Buffers", "um2", "All", "um2"), rows))
+
     columns = [kind for kind, _ in ORIGINS if kind in by_origin]
     by_unit = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0.0]))
     for name, kind in kinds.items():
