@@ -45,17 +45,17 @@ spx-fast,bench_cycles_per_spectrum,4096
 spx-fast,bench_lms_update_cycles,2
 spx-fast,bench_residual_latency_max_cycles,6
 spx-fast,bench_residual_latency_min_cycles,6
-spx-fast,cell_area_um2,477300
+spx-fast,cell_area_um2,437343
 spx-fast,core_area_um2,4.56636e+06
 spx-fast,die_area_um2,4.66311e+06
 spx-fast,excepted_endpoints,12
 spx-fast,exceptions,6
-spx-fast,hold_slack_ns,0.096081
+spx-fast,hold_slack_ns,0.10753
 spx-fast,max_delays_ns,10
 spx-fast,period_ns,10
-spx-fast,power_mw,100.287
+spx-fast,power_mw,94.3852
 spx-fast,residual_latency_spread,0
-spx-fast,setup_slack_ns,0.509038
+spx-fast,setup_slack_ns,0.13369
 spx-fast,synth_cells,43110
 spx-fast,timed_endpoints,25320
-spx-fast,wire_length_um,2.6968e+06
+spx-fast,wire_length_um,2.42043e+06
