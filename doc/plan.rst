@@ -719,16 +719,38 @@ registered at the handshake, the ready gates are not moved to the pins, and the 
 the acceptance logic as in the 78 MHz grade. ``spur_ready`` still reaches three enable flops of the
 spur link (``pending``, ``next_rank`` and ``report_busy``), with 0.63 ns or more.
 
-**Floorplan and clock tree.** Nothing moves: outline, pin shapes and order, macro places, the clock
-pins in the north channel and the tree settings are those of the 78 MHz grade, and no timing report
-asks for a macro to move. The fast netlist fills 47% of the fixed core after placement, above the
-46% at which the outline was sized. The outline is the 78 MHz block's and stays, so for the fast
-grade the utilisation is reported and the floorplan only stops outside 40 to 60%. The tree comes out
-with about 3.02 ns of insertion at ss, 0.41 ns of skew and 0.28 ns of port skew (fast record run),
-against 2.40 ns, 0.27 ns and 0.17 ns in the frozen 78 MHz layout. The fast tree has twelve levels
-against ten, and the 0.28 ns of port skew is close to the sign-off's bound of 0.3 ns. The first fast
-layout, before its port buffers were held, had 2.65 ns of insertion and 0.22 ns of port skew from the
-same settings. Why the tree builder went two levels deeper was not traced.
+**Floorplan and clock tree.** Nothing moves: outline, pin shapes and order, macro places and the clock
+pins in the north channel are those of the 78 MHz grade, and no timing report asks for a macro to move.
+The outline is the 78 MHz block's and stays, so the fast floorplan check holds the utilisation that
+the power and area recovery reached (below) rather than the 46% at which the outline was sized.
+
+**Power and area recovery.** Release 1.2's fast layout drew 100.29 mW on the workload and filled 46.91%
+of the core, with 3.02 ns of insertion, 0.41 ns of skew and 0.28 ns of port skew. Its causes and their
+fixes are recorded in run record *Fast grade power and area recovery*; the fast grade's flow now
+differs from the 78 MHz grade's in these settings (``flow/spx/fast.tcl``):
+
+- Scan enable is timed in the flow with an input delay of 0 against the core clock, not the stream
+  budget of 5.8 ns. Sign-off holds it constant in both modes, and its real budget is the shift
+  mode's 10 ns in a 50 ns cycle; at 5.8 ns repair built 1,950 buffers on it and the tree builder
+  pushed the clock gates, whose test enables it reaches, deeper into the tree.
+- Setup repair keeps 0.15 ns in hand, not the 78 MHz grade's 0.30 ns reserve for the kit update,
+  and changes the cells of failing paths alone, with a full repair only where a path stays more than
+  0.05 ns short.
+- Cells are placed at a density of 0.60 (0.50 at 78 MHz), which shortens the placed wire by 7.7%.
+- Port buffers are locked once legal, and output buffers more than 25 um from their pins are moved to
+  them, so that repair's cell moves keep every port net within 50 um.
+- The clock tree is built without the drive-2 inverters and buffers, whose delay grew most from the
+  builder's estimate to the global routes; the register tree is delayed up to the core tree and never
+  past it; and each leaf net whose registers arrive more than 0.15 ns before the core tree's mean on
+  global routes gets one buffer (``clkbuf_8``, or ``clkbuf_16`` above 12 registers).
+
+With these, the fast layout draws 94.39 mW and fills 46.04% of the core, with 2.59 ns of insertion at
+ss, 0.39 ns of skew and 0.10 ns of port skew (release 1.3 record run). The 46% utilisation is not
+reached by a layout that also meets the clock targets: the product stage's setup repair on global
+routes takes about 2.5k um2 with this tree. The plan's remedy for the product stage, registered copies
+of the slot phase beside each multiplier, maps the multipliers 3% smaller (1,145 fewer cells), but
+each placement of it gave a tree 0.13 to 0.27 ns later, over the insertion target, so the RTL is
+unchanged.
 
 **Power and IR.** The macros draw about 7.7 mW each at 100 MHz against the 6 mW that the sign-off's
 IR analysis adds for each. The cells' currents in the fast grade's sign-off are already those of the

@@ -154,6 +154,61 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 22 / 22 / 148
      - 0
      - 45.56 / 45.60 / 46.91%
+   * - `Fast recovery`_, run 1: scan enable at the whole period, setup margin 0.10 ns (settings in a
+       scratch copy, listed in the record)
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - +0.287
+     - 0
+     - +0.097 (ff)
+     - 132
+     - not run
+     - 46.22%
+   * - `Fast recovery`_, run 3: setup repair of failing paths alone
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - +0.173
+     - 0
+     - +0.114 (ff)
+     - 132
+     - not run
+     - 46.14%
+   * - `Fast recovery`_, run 13: density 0.60, port buffers locked
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - +0.103
+     - 0
+     - +0.100 (ff)
+     - 111
+     - not run
+     - 45.96%
+   * - `Fast recovery`_, run 17: no drive-2 tree cells, register tree never later
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - -0.007
+     - -0.012
+     - +0.115 (ff)
+     - 111
+     - not run
+     - 46.02%
+   * - `Fast recovery`_, run 20: setup margin 0.15 ns
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - +0.083
+     - 0
+     - +0.120 (ff)
+     - 111
+     - not run
+     - 46.01%
+   * - `Fast recovery`_, run 24: run 13's tree with early leaves delayed (clock slew failed)
+     - ce84c44 and working tree
+     - routed; sign-off power, slack and clocks only
+     - +0.060
+     - 0
+     - +0.104 (ff)
+     - 111
+     - not run
+     - 45.99%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
@@ -162,3 +217,4 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
 .. _Kit-update ECO: kit_update_eco.rst
 .. _Power recovery: power_recovery.rst
 .. _Speed grade: speed_grade.rst
+.. _Fast recovery: fast_recovery.rst
