@@ -357,7 +357,8 @@ sign-off timing at ss on the current fast layout (run record *Speed grade*).
      - Moderate
      - Crossing budgeted as a stage less about 0.35 ns; hold between the clocks carries the derate and
        offset; the SoC keeps the two clock pins within 0.1 ns (plan and hand-off notes).
-     - Sign-off setup and hold of ``spx-fast`` (worst crossing setup +0.51 ns)
+     - Sign-off setup and hold of ``spx-fast`` (worst crossing setup +0.51 ns in release 1.2, +0.62 ns in
+       release 1.3)
    * - B3
      - The IR bound of 1.28 times the sign-off drop does not show the 3% limit: a drop of 2.6% would
        give 3.3%.
@@ -368,8 +369,9 @@ sign-off timing at ss on the current fast layout (run record *Speed grade*).
      - The fast netlist fills 47% of the core, above the 46% at which the outline was sized and
        outside the floorplan's band of 45 to 46.5%.
      - Minor
-     - The outline stays the 78 MHz block's; for the fast grade the utilisation is reported and the
-       floorplan stops only outside 40 to 60% (plan, section Speed grade).
+     - The outline stays the 78 MHz block's. Release 1.2 reported the utilisation and stopped only
+       outside 40 to 60%; since the recovery of release 1.3 the fast floorplan check holds 46.05%
+       (46.04% reached, the 46% target open; plan, section Speed grade).
      - ``make fast-check-floorplan``; sign-off ``placement`` figures
    * - B5
      - The products stage went from -0.03 ns placed to +0.68 ns at sign-off, and the plan put the gain
@@ -381,7 +383,8 @@ sign-off timing at ss on the current fast layout (run record *Speed grade*).
    * - B6
      - "At least 0.52 ns" did not match the table's minimum of 0.58 ns (first fast layout).
      - Minor
-     - Text corrected to the sign-off's worst setup slack (0.51 ns on the current layout).
+     - Text corrected to the sign-off's worst setup slack (0.51 ns on the release 1.2 layout; 0.13 ns
+       after the recovery of release 1.3).
      - Sign-off ``setup_slack_ns`` of ``spx-fast``
    * - B7
      - The budgets section said that the ready inputs drive only the gates, while the speed grade

@@ -103,10 +103,11 @@ interpolation, measured against flat timing at the neighbouring index points, mo
 calculation at the port nets, which flat timing computes on the extracted wires and a model takes from
 its tables. That part fails where a port net is long: on the first fast layout two inputs whose nets ran
 600 um into the core were 20 and 33 ps optimistic at their own index points, and the fast grade's flow
-now keeps every port buffer beside its pin (run record *Speed grade*). A model whose clock-to-output lacks
-the block's derates is 5% off (0.06 to 0.34 ns on the release 1.0 layouts) and fails. ``make
-views-compare-bad`` plants a late clock-to-output 0.2 ns too long on ``spur_valid`` in the ff model and
-shows the comparison failing on that figure alone, under each of the four conditions.
+now keeps every port buffer beside its pin (run records *Speed grade* and *Fast grade power and area
+recovery*). A model whose clock-to-output lacks the block's derates is 5% off (0.06 to 0.34 ns on the
+release 1.0 layouts) and fails. ``make views-compare-bad`` plants a late clock-to-output 0.2 ns too
+long on ``spur_valid`` in the ff model and shows the comparison failing on that figure alone, under
+each of the four conditions.
 
 .. list-table:: Worst difference of the models from flat timing over the corners, model minus flat (``make views`` on the release layouts)
    :header-rows: 1
@@ -167,28 +168,28 @@ shows the comparison failing on that figure alone, under each of the four condit
      - -4.3 ps
    * - Fast
      - 0.05 ns, 5 fF
-     - +1.7 ps
+     - +1.5 ps
      - +0.2 ps
-     - +7.3 ps
+     - +6.4 ps
      - -4.5 ps
    * - Fast
      - 0.05 ns, 50 fF
-     - +1.7 ps
+     - +1.5 ps
      - +0.2 ps
-     - +7.2 ps
-     - -2.2 ps
+     - +7.4 ps
+     - -3.3 ps
    * - Fast
      - 0.5 ns, 5 fF
-     - +1.2 ps
      - +1.0 ps
-     - +6.2 ps
-     - -6.4 ps
+     - +1.1 ps
+     - +5.5 ps
+     - -5.3 ps
    * - Fast
      - 0.5 ns, 50 fF
-     - +1.2 ps
      - +1.0 ps
+     - +1.1 ps
      - +6.1 ps
-     - -3.3 ps
+     - -4.1 ps
 
 The ``shift`` models differ from flat timing by the same amounts on the same ports. Apart from the
 resets, which the shift constraints hold constant, their tables equal the functional ones.
@@ -241,7 +242,7 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - 0.21 / 0.25 ns
      - 0.47 / 0.49 ns
 
-.. list-table:: Figures read from the fast grade's models, over the four port conditions (release 1.2)
+.. list-table:: Figures read from the fast grade's models, over the four port conditions (record run of 0918d8b)
    :header-rows: 1
 
    * - Corner
@@ -251,32 +252,34 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - ``scan_out`` clock-to-output, shift
      - Largest ``scan_in`` setup / hold, shift
    * - ss_100C_1v60
-     - 4.21 to 6.81 ns
-     - 4.93 ns (``s_axil_araddr[3]``)
-     - 2.17 ns (``s_axil_wdata[8]``)
-     - 5.04 to 6.81 ns
-     - 0.47 / 1.39 ns
+     - 3.72 to 6.97 ns
+     - 5.55 ns (``s_axil_araddr[11]``)
+     - 1.75 ns (``s_axil_arvalid``)
+     - 4.41 to 6.97 ns
+     - 1.94 / 0.72 ns
    * - tt_025C_1v80
-     - 2.24 to 3.67 ns
-     - 2.35 ns (``s_axil_araddr[3]``)
-     - 1.27 ns (``s_axil_wdata[17]``)
-     - 2.65 to 3.67 ns
-     - 0.24 / 0.78 ns
+     - 1.97 to 3.69 ns
+     - 2.59 ns (``s_axil_araddr[11]``)
+     - 1.01 ns (``s_axil_arvalid``)
+     - 2.35 to 3.69 ns
+     - 0.95 / 0.45 ns
    * - ff_n40C_1v95
-     - 1.47 to 2.37 ns
-     - 1.36 ns (``s_axil_araddr[11]``)
-     - 0.90 ns (``s_axil_wdata[17]``)
-     - 1.70 to 2.37 ns
-     - 0.15 / 0.51 ns
+     - 1.30 to 2.34 ns
+     - 1.49 ns (``s_axil_araddr[9]``)
+     - 0.70 ns (``s_axil_arvalid``)
+     - 1.55 to 2.34 ns
+     - 0.59 / 0.32 ns
 
 Setup and hold move by at most 0.08 ns over the four conditions and are given at their largest;
 clock-to-output runs from its least at 0.05 ns and 5 fF to its most at 0.5 ns and 50 fF.
 
 The figures include the block's clock tree, because the clocks propagate from the ports. At 20 MHz the
 shift figures leave more than 40 ns of the 50 ns period, so hold at ``scan_in`` is what your scan routing
-must watch. The fast grade's hold figures are larger than the 78 MHz grade's because its tree is deeper
-(3.02 ns of insertion at ss against 2.40 ns): they are met by a top whose launching registers are
-clocked as late as the block's own, as the port budgets assume.
+must watch. The fast grade's figures follow its tree (2.59 ns of insertion at ss, against 3.02 ns in
+release 1.2 and 2.40 ns in the 78 MHz grade): they are met by a top whose launching registers are
+clocked as late as the block's own, as the port budgets assume. Against release 1.2 the fast models ask
+up to 0.62 ns more setup and 0.42 ns less hold at the AXI4-Lite inputs, since the register tree now
+arrives 0.46 ns earlier.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,16 +458,16 @@ Fast grade
 The fast grade is the same block at 100 MHz on the updated kit: same ports, registers, behaviour at the
 pins cycle for cycle, die, pin shapes, pin order and macro places, so it takes the 78 MHz block's place
 in the SoC floorplan unchanged. Use it with the updated kit only. Its sign-off is ``spx-fast`` (run
-record *Speed grade*).
+records *Speed grade* and *Fast grade power and area recovery*).
 
 **Clocks.** Drive ``core_clk`` at 100 MHz (10.00 ns) and ``reg_clk`` at 50 MHz (20.00 ns), divided by two
 from the core clock's source, and scan shift at 20 MHz as before. The block times every path between the
 two clocks as a single-cycle path of 10 ns, with no common clock path inside the block, so keep the two
-clock pins within 0.1 ns of each other: the worst setup slack between the clocks is 0.51 ns at ss and the
-worst hold slack of the block is 0.10 ns at ff. The reset ports keep a bound of 10 ns to the first
+clock pins within 0.1 ns of each other: the worst setup slack between the clocks is 0.62 ns at ss and the
+worst hold slack of the block is 0.11 ns at ff. The reset ports keep a bound of 10 ns to the first
 synchronizer stage.
 
-.. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, release 1.2)
+.. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, record run of 0918d8b)
    :header-rows: 1
 
    * - Clock
@@ -472,13 +475,13 @@ synchronizer stage.
      - tt
      - ff
    * - ``core_clk``
-     - 3.02 ns
-     - 1.66 ns
-     - 1.11 ns
+     - 2.59 ns
+     - 1.43 ns
+     - 0.96 ns
    * - ``reg_clk``
-     - 2.98 ns
-     - 1.63 ns
-     - 1.08 ns
+     - 2.52 ns
+     - 1.38 ns
+     - 0.92 ns
 
 **Budgets.** The budgets outside the block are those of the 78 MHz grade as absolute times, counted from
 the mean clock arrival at the block's registers: west inputs arrive 5.8 ns after the clock, the east
@@ -492,14 +495,14 @@ west inputs, 3.6 ns for the east ports and 9.7 ns for the register interface. Th
 coefficients in use after 2 cycles, and one spectrum every 4,096 cycles (40.96 us). Every residual,
 spectrum and report is bit-exact with the 78 MHz grade's.
 
-**Power.** On the sign-off workload at tt and 100 MHz the block draws 100.3 mW, glitch power not
-counted, of which 7.5 mW is the clock network and 48.2 mW the macros (6.2 mW from their Liberty views
+**Power.** On the sign-off workload at tt and 100 MHz the block draws 94.4 mW, glitch power not
+counted, of which 7.3 mW is the clock network and 48.2 mW the macros (6.2 mW from their Liberty views
 and the sign-off's allowance of 6 mW each). At 100 MHz a macro draws about 7.7 mW, which puts the block
-at about 112 mW. The sign-off holds no power goal for this grade.
+at about 106 mW. The sign-off holds this grade to 95.0 mW on the workload (release 1.2: 100.3 mW).
 
-**IR.** The static drop at the workload's power with 6 mW per macro is 0.42% of the supply. The drop is
+**IR.** The static drop at the workload's power with 6 mW per macro is 0.39% of the supply. The drop is
 linear in the currents and grows at most by the ratio of the largest current increase, 7.7 / 6 = 1.28,
-so with the macros at 7.7 mW it stays under 0.54%, against a limit of 3%. Feed the grid at the ends of
+so with the macros at 7.7 mW it stays under 0.51%, against a limit of 3%. Feed the grid at the ends of
 the met5 straps as for the 78 MHz grade.
 
 **What the SoC must assume.**
@@ -509,7 +512,7 @@ the met5 straps as for the 78 MHz grade.
 - The two clocks from one source, aligned within 0.1 ns at the pins, at 100 and 50 MHz.
 - Launching and capturing registers clocked as late as the block's own (the latencies above), as the
   port budgets and the models' hold figures assume.
-- The models' hold figures up to 2.17 ns at ss on the AXI4-Lite inputs, and your own clock uncertainty
+- The models' hold figures up to 1.75 ns at ss on the AXI4-Lite inputs, and your own clock uncertainty
   on top of the models.
 - SRAM timing and power from typical-only views, with a 10% derate and the 6 mW allowance: estimates.
 - Scan as in the 78 MHz grade: eight chains, ``make scan-sim-fast`` shifts through every chain of the

@@ -745,7 +745,7 @@ differs from the 78 MHz grade's in these settings (``flow/spx/fast.tcl``):
   global routes gets one buffer (``clkbuf_8``, or ``clkbuf_16`` above 12 registers).
 
 With these, the fast layout draws 94.39 mW and fills 46.04% of the core, with 2.59 ns of insertion at
-ss, 0.39 ns of skew and 0.10 ns of port skew (release 1.3 record run). The 46% utilisation is not
+ss, 0.39 ns of skew and 0.10 ns of port skew (record run of 0918d8b). The 46% utilisation is not
 reached by a layout that also meets the clock targets: the product stage's setup repair on global
 routes takes about 2.5k um2 with this tree. The plan's remedy for the product stage, registered copies
 of the slot phase beside each multiplier, maps the multipliers 3% smaller (1,145 fewer cells), but
@@ -756,5 +756,5 @@ unchanged.
 IR analysis adds for each. The cells' currents in the fast grade's sign-off are already those of the
 workload at 100 MHz. Static drop is linear in the currents and every transfer resistance of the grid
 is positive, so raising the macro currents by 7.7 / 6 = 1.28 raises the drop by at most that factor,
-and 1.28 times the sign-off figure bounds it. The fast grade's record run reads 0.42%, so the drop
-at 7.7 mW per macro stays under 0.54%, against the limit of 3%.
+and 1.28 times the sign-off figure bounds it. The fast grade's record run of 0918d8b reads
+0.39%, so the drop at 7.7 mW per macro stays under 0.51%, against the limit of 3%.

@@ -1,11 +1,11 @@
 Fast grade power and area recovery
 ==================================
 
-Release 1.3 lowers the power and the area of the fast layout (``spx-fast``, 10.00 ns on the updated
+The recovery for release 1.3 lowers the power and the area of the fast layout (``spx-fast``, 10.00 ns on the updated
 kit) at their causes, and keeps every release 1.2 target of all three layouts. No RTL changed: the RTL
 freeze stays at 903aa49, and ``spx-base`` and ``spx-eco`` rebuild byte-equal (netlist, frozen DEF and
 ECO DEF compared with release 1.2). Figures marked "release 1.2" come from the release 1.2 run of
-50c9b8d, whose fast layout equals that of the record run of a3a18d5; figures marked "release 1.3"
+50c9b8d, whose fast layout equals that of the record run of a3a18d5; figures marked "recovered"
 come from the record run of the fast layout at commit 0918d8b (``make fast-signoff-verdict
 SIGNOFF_DEFS=--record``, figures in runs/signoff.csv). Power is the sign-off's ``power_mw`` on the workload at tt with the SRAM
 allowance of 6 mW each; activity comes from a run without cell delays, so glitches are not counted, and
@@ -17,7 +17,7 @@ the SRAM figures are estimates from typical-only views.
    * - Figure
      - Release 1.2
      - Target
-     - Release 1.3
+     - Recovered (0918d8b)
    * - Workload power (``power_mw``)
      - 100.29 mW
      - at most 95.0 mW
@@ -306,7 +306,7 @@ holds 46.05%, and fails on the release 1.2 layout::
 Before and after
 ----------------
 
-Release 1.2 against release 1.3, both from record runs of the whole sign-off (release 1.3: SIGNOFF
+Release 1.2 against the recovered layout, both from record runs of the whole sign-off (0918d8b: SIGNOFF
 PASS spx-fast, 31 passed, with the four new goals). Power by class and unit from
 ``scripts/power_groups.py``, buffers and cells from ``scripts/buffer_origins.py``.
 
@@ -315,7 +315,7 @@ PASS spx-fast, 31 passed, with the four new goals). Power by class and unit from
 
    * - Class
      - Release 1.2
-     - Release 1.3
+     - Recovered (0918d8b)
    * - SRAMs, Liberty power
      - 6.21
      - 6.20
@@ -355,7 +355,7 @@ PASS spx-fast, 31 passed, with the four new goals). Power by class and unit from
 
    * - Unit
      - Release 1.2
-     - Release 1.3
+     - Recovered (0918d8b)
    * - ``u_fir``
      - 27.05
      - 22.51
@@ -404,7 +404,7 @@ PASS spx-fast, 31 passed, with the four new goals). Power by class and unit from
 
    * - Origin
      - Release 1.2
-     - Release 1.3
+     - Recovered (0918d8b)
    * - Synthesis
      - 2,381 / 10,664 / 2.35
      - 2,947 / 12,117 / 2.49
@@ -449,7 +449,7 @@ cells; fewer of them were taken out by the timing-driven placement.
 
    * - Unit
      - Release 1.2
-     - Release 1.3
+     - Recovered (0918d8b)
    * - ``u_fir``
      - 20,341 / 163,038
      - 16,050 / 138,563
@@ -501,7 +501,7 @@ grade*); the cells above go where the power and the area went.
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - Recovered (0918d8b)
    * - Cell area (sign-off ``cell_area_um2``)
      - 477,300 um2
      - 437,343 um2
@@ -538,7 +538,7 @@ grade*); the cells above go where the power and the area went.
 
    * - Mode, corner
      - Release 1.2 setup / hold
-     - Release 1.3 setup / hold
+     - 0918d8b setup / hold
    * - ``func`` ss
      - +0.509 / +0.357
      - +0.134 / +0.489
@@ -558,8 +558,42 @@ grade*); the cells above go where the power and the area went.
      - +23.492 / +0.096
      - +23.353 / +0.108
 
+Worst setup path of each class on the recovered layout at ss, by the class script on the record
+run's parasitics (``make fast-classes`` target ``6_final.classes.signoff.txt``), the first twenty
+classes::
+
+   class                          endpoints  slack_ns  worst path
+   loop t+4..7: products                704     0.132  u_control.slot_phase[3]$_DFF_PP0_/Q -> u_fir.product[0][27]$_DFF_P_/D
+   loop t+5..8: bank sums               588     0.173  u_control.slot_phase[4]$_DFF_PP0_/Q -> u_fir.bank_carry[57]$_DFF_PP0_/D
+   loop t+2: LMS step                  1452     0.210  u_fir.res_data[15]$_DFFE_PP_/Q -> u_lms.step_re[8][24]$_DFF_P_/D
+   FFT butterfly and control           1345     0.279  u_fft.operand_b_3[8]$_DFF_P_/Q -> u_fft.product_ri[28]$_DFF_P_/D
+   clock gate enables                    79     0.281  res_tready -> u_residual_out.u_east_gate.u_cell/GATE
+   delay buffer                         324     0.413  u_input.obs_history[1]$_DFF_PP0_/Q -> u_delay_buffer.filter_address[9]$_DFF_PP1_/D
+   loop t+1: residual                    64     0.418  u_fir.parity$_DFFE_PP0P_/Q -> u_fir.res_data[14]$_DFFE_PP_/D
+   loop t+3: coefficients              1405     0.430  u_lms.step_re[3][0]$_DFF_P_/Q -> u_lms.coef_re[3][20]$_SDFF_PP0_/D
+   power pass                           821     0.459  u_power.square_in[1]$_DFFE_PP_/Q -> u_power.square[29]$_DFF_P_/D
+   correlator                           610     0.511  u_correlator.sample_first$_DFFE_PP_/Q -> u_correlator.sum_re[16]$_DFFE_PP_/D
+   scan ports                            16     0.614  u_fft.u_fft_ram0_1.read_data[0]$_DFFE_PP_/Q -> scan_out[3]
+   peak search                          894     0.622  u_regs.cfg_thr_exp[0]$_SDFFE_PP0P_/Q -> u_peak.threshold[20]$_DFFE_PP_/D
+   ready inputs                          10     0.639  spur_ready -> u_spur_out.next_rank[2]$_DFFE_PP0P_/D
+   east outputs                          98     0.685  u_residual_out.res_tdata[22]$_DFF_P_/Q -> res_tdata[22]
+   west inputs                           58     0.981  obs_valid -> u_input.obs_valid_q$_DFF_PP0_/D
+   register interface ports             523     1.193  s_axil_araddr[5] -> u_regs.s_axil_rdata[6]$_DFFE_PP0P_/D
+   macro inputs                         329     1.216  u_input.run_q$_DFF_PP0_/Q -> u_delay_buffer.u_delay_ram1.u_macro/addr0[5]
+   macro read data                      224     1.491  u_fft.u_fft_ram1_1.u_macro/dout1[3] -> u_fft.u_fft_ram1_1.read_data[3]$_DFFE_PP_/D
+   control                              192     1.587  u_core_reset_sync.stages[1]$_DFF_PN0_/Q -> u_control.drop_counts[32]$_SDFF_PP0_/D
+   reset recovery                       988     2.175  u_core_reset_sync.stages[1]$_DFF_PN0_/Q -> u_fir.sample[0][13]$_DFF_PP0_/RESET_B
+
 Setup at ss is what the recovery spent: the repair now stops at its 0.15 ns margin in the flow's
 reading, which sign-off reads about 0.2 ns better, and the product stage is again the worst class.
+
+Views
+-----
+
+``make views`` built and read back the views of all three layouts (85 of 85 checks each, both planted
+view faults caught). The fast layout's functional models differ from flat timing by at most +7.4 ps
+(late clock-to-output of ``s_axil_rdata[11]`` at ss, 0.05 ns and 50 fF) and -5.3 ps, against release
+1.2's +7.3 and -6.4 ps; the figures read from the models are in the hand-off notes.
 
 What was not checked
 --------------------

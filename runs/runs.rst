@@ -209,6 +209,15 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 111
      - not run
      - 45.99%
+   * - `Fast recovery`_, run 26, record run of the fast layout, then ``make views``
+     - 0918d8b
+     - GDS, full sign-off in both modes, views
+     - +0.134
+     - 0
+     - +0.108 (ff)
+     - 111
+     - 0
+     - 46.04%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst

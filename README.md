@@ -12,23 +12,26 @@ at 100 MHz on the updated kit in the same outline.
 
 ## Status
 
-**Release 1.2 is commit 50c9b8d.** It adds the 100 MHz grade, built from the same RTL as the 78 MHz
-grade. From a clean checkout of that commit, with the locked limits beside it, an empty build folder
-and an empty HOME, `make signoff SIGNOFF_DEFS=--release` rebuilt all three layouts from the RTL in 89
-minutes and ended `SIGNOFF PASS spx-base: 31 passed`, `SIGNOFF PASS spx-eco: 32 passed` and `SIGNOFF
-PASS spx-fast: 32 passed` under the release bars (lock compared, record within 2%, every fault planted,
-those marked for release included), and every own check passed. `make views` then built and read back
-the views of all three layouts (85 of 85 checks each, both planted view faults caught, in 4 minutes).
-The release run measured every figure below again, equal to the record runs. Later commits change
-documents only.
+**Release 1.2 (commit 50c9b8d) is the latest release; release 1.3 is not yet made.** The work towards
+it has landed: power and area recovered on the 100 MHz layout at their causes, with no RTL change:
+workload power 100.29 to 94.39 mW, utilisation 46.91 to 46.04%, `core_clk` insertion 3.02 to 2.59 ns, port
+skew 0.280 to 0.096 ns ([fast recovery record](runs/fast_recovery.rst)). These come from the record run of
+the fast layout at commit 0918d8b (`SIGNOFF PASS spx-fast`, 31 passed, with power, insertion, skew and
+port skew goals), and `make views` built and read back all three layouts' views on it. The 78 MHz layouts
+rebuild byte-equal to release 1.2's (netlist, frozen DEF and ECO DEF), so their record figures stand. The
+release run of all three layouts from a clean checkout (`make signoff SIGNOFF_DEFS=--release`) has not been
+run on these commits yet.
 
-Release 1.1 was commit 2101226: the 78 MHz grade on both kits, 79.76 mW (frozen) and 81.14 mW (ECO) on
-the workload, setup at ss +1.211 / +0.969 ns, `SIGNOFF PASS spx-base` and `spx-eco` from a clean release
-run ([power recovery record](runs/power_recovery.rst)). Release 1.0 was commit 59e212e.
+Release 1.2, commit 50c9b8d, added the 100 MHz grade, signed off at 10 ns with +0.509 ns of setup at ss,
+100.29 mW on the workload, 46.91% utilisation, 3.02 ns insertion and 0.280 ns port skew, from a clean
+release run of all three layouts ([speed grade record](runs/speed_grade.rst)). Release 1.1 was commit
+2101226: the 78 MHz grade on both kits, 79.76 mW (frozen) and 81.14 mW (ECO) on the workload, setup at ss
++1.211 / +0.969 ns ([power recovery record](runs/power_recovery.rst)). Release 1.0 was commit 59e212e.
 
-RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11). Release 1.2 changes no RTL: the trial at
-10 ns met every path class within 0.03 ns at placement and with 0.51 ns at sign-off, so the 78 MHz
-layouts are rebuilt identical to release 1.1's ([speed grade record](runs/speed_grade.rst)). A later
+RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11). Release 1.2 and the recovery change no RTL. The
+plan's remedy for the filter's product stage (registered copies of the slot phase beside each multiplier)
+was built in a scratch copy during the recovery and not taken: it maps the multipliers 3% smaller, but every
+placement of it gave a clock tree over the insertion target ([fast recovery record](runs/fast_recovery.rst)). A later
 RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Three routed layouts are handed over, all **signed off**:
@@ -38,30 +41,30 @@ Three routed layouts are handed over, all **signed off**:
   layout: `SIGNOFF PASS spx-eco` ([ECO record](runs/kit_update_eco.rst));
 - the **fast layout**, 100 MHz, a fresh implementation on the updated kit in the frozen outline, with
   its pins, pin order and macro places: `SIGNOFF PASS spx-fast` ([speed grade
-  record](runs/speed_grade.rst)).
+  record](runs/speed_grade.rst), [fast recovery record](runs/fast_recovery.rst)).
 
 Figures come from the record runs in `runs/signoff.csv` and their reports: the frozen and ECO layouts'
-from commit 975e2b1 (release 1.1, rebuilt identical since), the fast layout's from commit a3a18d5
-(recorded in cc2cfc8). All are in both modes, `func` and `shift`, at the ss, tt and ff corners with
+from commit 975e2b1 (release 1.1, rebuilt identical since), the fast layout's from commit 0918d8b
+(recorded in 2a8591d). All are in both modes, `func` and `shift`, at the ss, tt and ff corners with
 extracted parasitics. The SRAMs have typical-only views, so their timing and power figures are
 estimates.
 
 <img src="runs/fast_layout.png" width="560" alt="Routed fast layout: the same macro rows and pins, with a denser central logic band">
 
-| Target (specification) | Limit | Frozen layout, 975e2b1 | ECO layout, 975e2b1 | Fast layout, a3a18d5 |
+| Target (specification) | Limit | Frozen layout, 975e2b1 | ECO layout, 975e2b1 | Fast layout, 0918d8b |
 |---|---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 78 MHz (12.82 ns); fast grade 100 MHz (10.00 ns) | setup +1.211 ns (func), +21.88 ns (shift) | setup +0.969 ns, +21.73 ns | setup +0.509 ns (func), +22.11 ns (shift) at 10 ns |
-| Setup at tt / ff | no negative slack | +4.025 / +4.761 ns | +3.890 / +4.681 ns | +1.811 / +2.280 ns |
-| Hold at ss / tt / ff, 50 ps uncertainty | no negative slack | +0.456 / +0.186 / +0.089 ns | +0.610 / +0.273 / +0.150 ns | +0.357 / +0.180 / +0.096 ns |
+| Core clock at ss, 1.60 V, 100 C | 78 MHz (12.82 ns); fast grade 100 MHz (10.00 ns) | setup +1.211 ns (func), +21.88 ns (shift) | setup +0.969 ns, +21.73 ns | setup +0.134 ns (func), +21.49 ns (shift) at 10 ns |
+| Setup at tt / ff | no negative slack | +4.025 / +4.761 ns | +3.890 / +4.681 ns | +1.677 / +2.226 ns |
+| Hold at ss / tt / ff, 50 ps uncertainty | no negative slack | +0.456 / +0.186 / +0.089 ns | +0.610 / +0.273 / +0.150 ns | +0.489 / +0.207 / +0.108 ns |
 | Register clock | 39 MHz; fast grade 50 MHz | met (in the figures above) | met | met |
 | Kit | installed; updated for the ECO and fast layouts | installed | updated | updated from synthesis on |
 | Banned cells of the kit update | none on the updated kit | 2,408 (kit as installed) | 0 | 0 |
 | Outline, pins, pin order, macros | as frozen | die 3,039.68 x 1,534.08 um | identical, clock tree too; largest cell move 8.16 um | identical (sign-off `frozen`, own macro check) |
 | Die area goal | 4,650,000 to 4,676,000 um2 | 4,663,112 um2 | 4,663,112 um2 | 4,663,112 um2 |
-| Utilization in the outline | 46% (78 MHz); reported for the fast grade | 45.56% | 45.60% | 46.91% |
+| Utilization in the outline | 46% | 45.56% | 45.60% | 46.04%, **not met** (release 1.2: 46.91%) |
 | Logic cells | about 38,000 | 35,408 ([by unit](runs/sizing.rst)) | same netlist, cells swapped | 42,631 ([by unit](runs/speed_grade.rst)) |
-| Clock insertion at ss (`core_clk`), skew, port skew | (figures only) | 2.40 ns, 0.272 ns, 0.175 ns | 2.50 ns, 0.295 ns, 0.156 ns | 3.02 ns, 0.408 ns, 0.280 ns |
-| Static IR drop, fed at the met5 strap ends, 6 mW per macro | 3% per rail | 0.303% | 0.311% | 0.421% (under 0.54% at 7.7 mW per macro) |
+| Clock insertion at ss (`core_clk`), skew, port skew | fast grade: 2.65, 0.408, 0.22 ns (goals) | 2.40 ns, 0.272 ns, 0.175 ns | 2.50 ns, 0.295 ns, 0.156 ns | 2.59 ns, 0.390 ns, 0.096 ns (release 1.2: 3.02, 0.408, 0.280) |
+| Static IR drop, fed at the met5 strap ends, 6 mW per macro | 3% per rail | 0.303% | 0.311% | 0.392% (under 0.51% at 7.7 mW per macro) |
 | DRC, LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | Signal layers | met1 to met4 | no net above met4 | no net above met4 | no net above met4 |
 | Throughput | 1 sample per 4 cycles | 4.0 cycles per sample | (RTL) | 4.0 cycles per sample at 10 ns (25 Msps) |
@@ -69,8 +72,8 @@ estimates.
 | Observation to residual latency | at most 10 cycles, fixed | 6 cycles, min = max | (RTL) | 6 cycles, min = max |
 | LMS error to coefficients in use | at most 8 cycles | 2 cycles, measured by the testbench (`lms` run) | (RTL) | 2 cycles |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.7%, 98.5%; 28 of 30, 19 of 20 | (RTL) | the same RTL and results |
-| Power on the workload, glitch power not counted | goal 94.0 / 95.0 mW; none for the fast grade | 79.76 mW, clock 5.46 mW, macros 46.86 mW (estimate) | 81.14 mW, clock 5.70 mW | 100.29 mW at 100 MHz, clock 7.86 mW, macros 48.21 mW (estimate) |
-| Models against flat timing, four port conditions | 5 ps + 1% | within +6.9 / -5.7 ps | within +9.7 / -6.7 ps | within +7.3 / -6.4 ps |
+| Power on the workload, glitch power not counted | goal 94.0 / 95.0 / 95.0 mW | 79.76 mW, clock 5.46 mW, macros 46.86 mW (estimate) | 81.14 mW, clock 5.70 mW | 94.39 mW at 100 MHz, clock 7.34 mW, macros 48.20 mW (estimate; release 1.2: 100.29 mW) |
+| Models against flat timing, four port conditions | 5 ps + 1% | within +6.9 / -5.7 ps | within +9.7 / -6.7 ps | within +7.4 / -5.3 ps |
 
 Testbench figures come from the sign-off's bench check on the RTL, at 12.82 ns for the 78 MHz grade and
 at 10 ns for the fast grade, and hold for every layout, whose netlists the sign-off proves equal to the
@@ -80,8 +83,9 @@ Closed: the specification, the reference model, the RTL, the testbench, the thre
 sign-off, the power recovery and its goals, the kit update and its exact list check, the ECO with its
 own checks (banned cells, macro placement, cell moves) and their planted faults, the fast grade with its
 own checks (scan shift, floorplan and outline, macro places and pins against the frozen layout, banned
-cells, cells by unit; the four-state reset check runs on the RTL, which both grades share) and the
-period goal of 10 ns, the hand-off views of all three layouts with
+cells, cells by unit; the four-state reset check runs on the RTL, which both grades share), its period,
+power, insertion, skew and port skew goals and the recovery of release 1.3 (the class table now reads
+output ports as the sign-off does), the hand-off views of all three layouts with
 shift-mode models compared with flat timing at four port conditions, and the hand-off notes, the fast
 grade's included ([hand-off notes](doc/integration.rst)).
 
@@ -96,12 +100,17 @@ Open, and why:
   two of the delay buffer's held-write logic). They are listed in *Burford-SPX verification* rather than
   in `tb/pending`, because the mutants check passes and the sign-off rejects a pending row under which
   nothing fails.
-- The fast layout's port skew is 0.280 ns against the sign-off's 0.3 ns, and its tree came out two
-  levels deeper than the first fast layout's from the same settings; the cause was not traced.
+- The fast layout fills 46.04% of the frozen core against the 46% target. The layouts that reached 45.87
+  to 45.99% missed the clock targets, and with the tree that meets them the setup repair of the filter's
+  product stage takes about 2.5k um2; the row stands in `signoff/pending`, and the fast floorplan check
+  holds 46.05%.
+- The fast tree's depth moves with the placement: placements that differ only in their netlist or density
+  gave mean arrivals up to 0.3 ns apart. The signed-off layout meets the insertion, skew and port skew
+  goals; a rebuilt layout is held to them by the sign-off.
 - The 78 MHz layouts keep three port nets of 290 to 330 um, which the fast grade's flow no longer
   allows; their models still compare within tolerance, and those layouts stay frozen.
-- The path-class script reads output ports about 0.2 ns lower than the sign-off's timer; the sign-off's
-  figures are the ones quoted.
+- The fast layout's setup slack at ss is +0.134 ns, against +0.509 ns in release 1.2: the recovery gave
+  back slack that no path needed, and the filter's product stage is again the worst class.
 
 ## Using the repository
 
@@ -116,6 +125,7 @@ Open, and why:
 | `make signoff` | Rebuilds the three layouts from the RTL, signs off all three (`spx-base`, `spx-eco`, `spx-fast`) and runs the own checks: scan shift on all three netlists, four-state reset, final floorplan and outline, cells by unit, kit update, power feed points, banned cells, macro placement, ECO cell moves, the fast layout's macros, pins and outline against the frozen layout, twiddle ROM |
 | `make views` | The hand-off views of the three layouts, functional and shift models compared with flat timing at four port conditions, read back, and two planted view faults (after `make signoff`) |
 | `python3 scripts/power_groups.py` | Power on the workload by class and by unit, from the sign-off's per-instance power table |
+| `python3 scripts/buffer_origins.py` | Buffers and inverters of a layout by the step that inserted them, with area, workload power, units and head nets, and cells by unit |
 | `make paths` | The 20 worst setup and hold paths of the frozen layout, by class |
 | `make taps`, `make unit-sizes` | Synthesis at several values of `TAPS`, and logic cells by unit |
 
