@@ -298,8 +298,10 @@ released RTL. The tree without drive-2 cells meets
 every clock target, and the setup repair on global routes then sizes up 1,403 cells (+2.5k um2)
 of the product stage, which reaches the global routes about 0.2 ns short with the launching slot-phase
 registers 0.17 ns later than the product registers. The best layout that meets the other targets fills
-46.04% of the core. The target stays open, listed in ``signoff/pending``; the fast floorplan check
-holds 46.05%, and fails on the release 1.2 layout::
+46.04% of the core. The target stays open, listed in the README's open items and here; it is not in
+``signoff/pending``, since the sign-off takes only rows that name one of its own checks and stopped the
+release run of ac5ea4d on the fast layout with an error on this row (below, Release run). The fast floorplan
+check holds 46.05%, and fails on the release 1.2 layout::
 
    FAIL utilisation: 46.91% of the core (cells, taps and macros, no fillers or decaps), allowed 40.00 to 46.05%
 
@@ -594,6 +596,19 @@ Views
 view faults caught). The fast layout's functional models differ from flat timing by at most +7.4 ps
 (late clock-to-output of ``s_axil_rdata[11]`` at ss, 0.05 ns and 50 fF) and -5.3 ps, against release
 1.2's +7.3 and -6.4 ps; the figures read from the models are in the hand-off notes.
+
+Release run
+-----------
+
+The first release run, of commit ac5ea4d from a clean checkout with an empty HOME (``make signoff
+SIGNOFF_DEFS=--release``), ended ``SIGNOFF PASS spx-base`` (31 passed) and ``SIGNOFF PASS spx-eco`` (32
+passed) with every own check passing, and stopped on the fast layout before any check ran::
+
+   SIGNOFF ERROR: signoff/pending: spx-fast:utilisation must name one check of this configuration (lock, ...)
+
+The row was the project's own utilisation target, which the sign-off does not judge. It was taken out of
+``signoff/pending`` (the list is empty again, as in release 1.2); the miss is listed in the README's open
+items and above. The release run was then made again from a clean checkout of the commit without it.
 
 What was not checked
 --------------------

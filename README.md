@@ -102,8 +102,9 @@ Open, and why:
   nothing fails.
 - The fast layout fills 46.04% of the frozen core against the 46% target. The layouts that reached 45.87
   to 45.99% missed the clock targets, and with the tree that meets them the setup repair of the filter's
-  product stage takes about 2.5k um2; the row stands in `signoff/pending`, and the fast floorplan check
-  holds 46.05%.
+  product stage takes about 2.5k um2. The fast floorplan check holds 46.05%. The miss is not in
+  `signoff/pending`: the sign-off takes only rows that name one of its own checks, and stops with an
+  error on a row for the project's own utilisation figure, so the list is empty.
 - The fast tree's depth moves with the placement: placements that differ only in their netlist or density
   gave mean arrivals up to 0.3 ns apart. The signed-off layout meets the insertion, skew and port skew
   goals; a rebuilt layout is held to them by the sign-off.
@@ -145,7 +146,7 @@ team's tools, which `tools/README.rst` names with their versions and roles.
 | `tb/`, `tests/cases/` | Self-checking top-level testbench and its generated stimulus and expected outputs |
 | `constraints/` | SDC files by mode, `func` and `shift`; the core period comes from `SPX_CORE_PERIOD` (12.82 ns unless set) |
 | `flow/` | Tcl flow library with the block's setup, floorplan, grid, clock, ECO, kit and fast-grade files, driven by make |
-| `signoff/` | Sign-off configuration with its three variants (`base`, `eco`, `fast`), the specification's limits, and the pending list |
+| `signoff/` | Sign-off configuration with its three variants (`base`, `eco`, `fast`), the specification's limits, and the pending list (empty) |
 | `runs/` | Table of runs, a record of each run that decided something, the layout pictures (`final_layout.png` and `fast_layout.png`, written by the flow's picture step and copied here) and the sign-off figures |
 | `tests/` | Generated testbench cases, scan and four-state benches, planted faults for the own checks |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
