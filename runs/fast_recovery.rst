@@ -608,7 +608,16 @@ passed) with every own check passing, and stopped on the fast layout before any 
 
 The row was the project's own utilisation target, which the sign-off does not judge. It was taken out of
 ``signoff/pending`` (the list is empty again, as in release 1.2); the miss is listed in the README's open
-items and above. The release run was then made again from a clean checkout of the commit without it.
+items and above. The release run was then made again from a clean checkout of b714880, which takes the
+row out, with an empty HOME: it rebuilt all three layouts from the RTL in 85 minutes and ended ``SIGNOFF
+PASS spx-base`` (31 passed), ``SIGNOFF PASS spx-eco`` (32 passed) and ``SIGNOFF PASS spx-fast`` (32
+passed), with every own check passing (scan shift on the three netlists, four-state reset, floorplan
+and outline, cells by unit, kit update, power feed points, banned cells, macro places, ECO cell moves,
+the fast layout's macros, pins and outline with the planted move caught). Its figures equal the record
+run's (fast: ``power_mw`` 94.385, ``setup_slack_ns`` 0.13369, ``hold_slack_ns`` 0.10753,
+``cell_area_um2`` 437,340), and its routed DEFs of all three layouts are byte-equal to the record runs'.
+``make views`` on that build then passed 85 of 85 checks for each layout and caught both planted view
+faults; the fast models differ from flat timing by +7.4 / -5.3 ps, as above. b714880 is release 1.3.
 
 What was not checked
 --------------------

@@ -218,6 +218,16 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 111
      - 0
      - 46.04%
+   * - Release 1.3 run of all three layouts from a clean checkout, ``--release``, then ``make views``
+       (a first release run of ac5ea4d stopped on the fast layout's pending row, `Fast recovery`_)
+     - b714880
+     - GDS, full sign-off of ``spx-base``, ``spx-eco`` and ``spx-fast``, views
+     - +1.211 / +0.969 / +0.134
+     - 0
+     - +0.089 / +0.150 / +0.108 (ff)
+     - 22 / 22 / 111
+     - 0
+     - 45.56 / 45.60 / 46.04%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst

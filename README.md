@@ -12,15 +12,18 @@ at 100 MHz on the updated kit in the same outline.
 
 ## Status
 
-**Release 1.2 (commit 50c9b8d) is the latest release; release 1.3 is not yet made.** The work towards
-it has landed: power and area recovered on the 100 MHz layout at their causes, with no RTL change:
-workload power 100.29 to 94.39 mW, utilisation 46.91 to 46.04%, `core_clk` insertion 3.02 to 2.59 ns, port
-skew 0.280 to 0.096 ns ([fast recovery record](runs/fast_recovery.rst)). These come from the record run of
-the fast layout at commit 0918d8b (`SIGNOFF PASS spx-fast`, 31 passed, with power, insertion, skew and
-port skew goals), and `make views` built and read back all three layouts' views on it. The 78 MHz layouts
-rebuild byte-equal to release 1.2's (netlist, frozen DEF and ECO DEF), so their record figures stand. The
-release run of all three layouts from a clean checkout (`make signoff SIGNOFF_DEFS=--release`) has not been
-run on these commits yet.
+**Release 1.3 is commit b714880.** It recovers power and area on the 100 MHz layout at their causes,
+with no RTL change: workload power 100.29 to 94.39 mW, utilisation 46.91 to 46.04% (the 46% target is
+still missed, below), `core_clk` insertion 3.02 to 2.59 ns, port skew 0.280 to 0.096 ns ([fast recovery
+record](runs/fast_recovery.rst)). The release run of b714880 from a clean checkout with an empty HOME
+(`make signoff SIGNOFF_DEFS=--release`, 85 minutes) rebuilt all three layouts from the RTL and ended
+`SIGNOFF PASS spx-base` (31 passed), `SIGNOFF PASS spx-eco` (32 passed) and `SIGNOFF PASS spx-fast` (32
+passed), with every own check passing; `make views` then built and read back every view of the three
+layouts (85 of 85 checks each, both planted view faults caught). Its routed DEFs are byte-equal to
+those of the record runs below, and its sign-off figures equal theirs. The first release run, of ac5ea4d, stopped on
+the fast layout because the pending list held a row for the project's own utilisation figure, which the
+sign-off does not take; b714880 takes the row out. The 78 MHz layouts rebuild byte-equal to release
+1.2's (netlist, frozen DEF and ECO DEF).
 
 Release 1.2, commit 50c9b8d, added the 100 MHz grade, signed off at 10 ns with +0.509 ns of setup at ss,
 100.29 mW on the workload, 46.91% utilisation, 3.02 ns insertion and 0.280 ns port skew, from a clean
@@ -28,7 +31,7 @@ release run of all three layouts ([speed grade record](runs/speed_grade.rst)). R
 2101226: the 78 MHz grade on both kits, 79.76 mW (frozen) and 81.14 mW (ECO) on the workload, setup at ss
 +1.211 / +0.969 ns ([power recovery record](runs/power_recovery.rst)). Release 1.0 was commit 59e212e.
 
-RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11). Release 1.2 and the recovery change no RTL. The
+RTL freeze: the RTL is frozen at commit 903aa49 (`TAPS` = 11). Releases 1.2 and 1.3 change no RTL. The
 plan's remedy for the filter's product stage (registered copies of the slot phase beside each multiplier)
 was built in a scratch copy during the recovery and not taken: it maps the multipliers 3% smaller, but every
 placement of it gave a clock tree over the insertion target ([fast recovery record](runs/fast_recovery.rst)). A later
@@ -80,7 +83,7 @@ at 10 ns for the fast grade, and hold for every layout, whose netlists the sign-
 RTL and runs through the testbench.
 
 Closed: the specification, the reference model, the RTL, the testbench, the three layouts and their full
-sign-off, the power recovery and its goals, the kit update and its exact list check, the ECO with its
+sign-off from one clean release run (release 1.3, b714880), the power recovery and its goals, the kit update and its exact list check, the ECO with its
 own checks (banned cells, macro placement, cell moves) and their planted faults, the fast grade with its
 own checks (scan shift, floorplan and outline, macro places and pins against the frozen layout, banned
 cells, cells by unit; the four-state reset check runs on the RTL, which both grades share), its period,
