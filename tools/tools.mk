@@ -10,7 +10,12 @@ SIGNOFF := signoff
 synth_command = $(SYNTH) tools/synth.tcl
 
 # Layout step: threads, log, script
-pnr_command = $(PNR) -threads $(1) -no_init -no_splash -exit -log $(2) $(3)
+# The flow sources the hooks, which turn its neutral settings into the layout tool's own options.
+PNR_HOOKS := tools/layout.tcl
+pnr_command = FLOW_TOOL_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(1) -no_init -no_splash -exit -log $(2) $(3)
+
+# Clock estimate and proof notes from a synthesis log
+synth_log_summary = grep -E "FLOW-040|PROOF-001" $(1) || true
 
 # Global route overflow from a layout log
 pnr_congestion = grep -E '\[INFO GRT-' $(1) | tail -n 1
