@@ -56,7 +56,7 @@ FLOW_BLOCK_DIR := flow/$(DESIGN)
 # The ECO's and the fast grade's settings and the updated kit's are read only where they apply.
 FLOW_GRADE_TCL := $(addprefix $(FLOW_BLOCK_DIR)/,eco.tcl fast.tcl kit.tcl)
 FLOW_TCL := $(filter-out $(FLOW_GRADE_TCL),$(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))) \
-	$(if $(filter fast,$(GRADE)),$(FLOW_BLOCK_DIR)/fast.tcl $(FLOW_BLOCK_DIR)/kit.tcl)
+	$(if $(filter fast,$(GRADE)),$(FLOW_BLOCK_DIR)/fast.tcl $(FLOW_BLOCK_DIR)/kit.tcl) $(PNR_HOOKS)
 # The clock tree's own settings are read from the clock stage on, so placement does not wait on them.
 PLACE_TCL := $(filter-out $(FLOW_BLOCK_DIR)/clock.tcl,$(FLOW_TCL))
 FUNC_SDC := constraints/func.sdc
@@ -126,7 +126,7 @@ $(BUILD)/1_synth.v: $(call hash,$(RTL) $(FUNC_SDC) tools/synth.tcl $(SYNTH_KIT_F
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports/synth
 	@echo "flow: synthesis of $(DESIGN) $(DESIGN_PARAMETERS)"
 	@$(call run_logged,$(SYNTH_ENV) $(synth_command) > $(BUILD)/logs/1_synth.log 2>&1,$(BUILD)/logs/1_synth.log)
-	@grep -E "FLOW-040|PROOF-001" $(BUILD)/logs/1_synth.log || true
+	@$(call synth_log_summary,$(BUILD)/logs/1_synth.log)
 
 # Floorplan, pins, taps, grid and scan flops
 $(BUILD)/2_floorplan.odb: $(call hash,$(BUILD)/1_synth.v $(FUNC_SDC) $(PLACE_TCL) flow/scripts/floorplan.tcl) $(VIEW_FILES)

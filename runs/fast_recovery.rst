@@ -129,16 +129,13 @@ power change, since the net never switches on the workload, and the clock gates 
 (below).
 
 **Setup repair and its reserve.** After the tree the repair resized 26,265 cells (18,436 up) and put in
-4,358 buffers while taking out 2,543; on global routes it resized 7,614 more and reported::
-
-   [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area, whichever
-   ends fail: most of these are on paths that met.
-
-It aimed at a margin of 0.30 ns, which the 78 MHz grade keeps as the reserve for the kit update's wire
+4,358 buffers while taking out 2,543; on global routes the router's setup repair resized 7,614 more, and
+its log reports that before detailed routing it sizes all cells together, most of them on paths that
+met (the line is among the tools' log excerpts). It aimed at a margin of 0.30 ns, which the 78 MHz grade keeps as the reserve for the kit update's wire
 capacitance; the fast grade is built on the updated kit, so nothing asks for that reserve, and the
 flow's routed timing reads 0.18 to 0.25 ns below the sign-off's. Fix: margin 0.15 ns (what detailed
 routing takes from the product stage, below) and repair of failing paths alone
-(``setup_repair_options``), with a full repair only where a path stays 0.05 ns short. Expected: most of
+(``setup_repair_scope failing``), with a full repair only where a path stays 0.05 ns short. Expected: most of
 the 3,359 + 1,504 repair cells and their 5.5 mW of switching.
 
 **Placement spread.** The timing-driven placement's buffering (3,072 cells, 6.35 mW) is the largest
@@ -148,7 +145,7 @@ over more of the core than the cells need (cells fill 16% of the free area). Fix
 Expected: shorter data wires everywhere; run 13 against run 3 below measured 7.7% less placed wire
 length and 2.7 mW.
 
-**Crosstalk and hold.** Repair reported nets that neighbours could flip (``RSZ-9970``: 21 at placement,
+**Crosstalk and hold.** Repair reported nets that neighbours could flip (21 at placement,
 1 after the tree, 32 on global routes); all design repair together put in 86 cells (714 um2, 0.04 mW),
 so repair against crosstalk is not a cause here. Hold repair put in 209 cells (0.02 mW).
 
@@ -159,15 +156,15 @@ buffers and inverters and its raised wire capacitance account for 1,914 cells an
 10 ns clock for 5,539 cells and 20.9k um2. The growth sits in the loop's and the FFT's units
 (``u_fir`` +4,563, ``u_lms`` +1,495, ``u_fft`` +806, ``u_power`` +144, ``u_peak`` +111); the units
 with margin did not grow (``u_regs`` +27, ``u_spur_out`` +4, ``u_control`` -8). The synthesis
-estimate (``report_estimate``) shows the structures: the 16 x 16 products are radix-4 sums of products
+estimate shows the structures: the 16 x 16 products are radix-4 sums of products
 built for speed at both periods, 4,797 against 4,661 um2 each (+2.9%); the bank-sum adders are 34-bit
 sums of two rows for speed at 10 ns against 33-bit shifts at 12.82 ns (1,064 against 1,028 um2).
 The latest path at 10 ns runs from ``u_control.slot_phase[3]`` through the operand selects (a fan-out
 of 352 select pins) into a product: the multiplier's inputs arrive at 3.05 ns of 9.44 ns. With the
 plan's remedy, registered copies of the selects beside each multiplier (built in a scratch copy of the
 RTL only), they arrive at 1.63 ns, the multipliers map to 4,653 um2 (-3%), and synthesis builds 41,972
-cells (-1,145, -6.3k um2). Synthesis options read the same way: ``-goal power`` 42,442 cells
-(+0.6k um2), ``-effort high`` 42,436 (-2.8k um2), ``-goal area`` 42,356 (-3.1k um2), and ``-goal power``
+cells (-1,145, -6.3k um2). Synthesis settings read the same way: synthesis for power 42,442 cells
+(+0.6k um2), at high effort 42,436 (-2.8k um2), for area 42,356 (-3.1k um2), and for power
 with the workload's port activity 44,182 cells (+9.1k um2, the clock missed by 0.09 ns in its own
 estimate). So the growth buys the speed of the loop's stages, which cannot be split, and no option or
 the remedy takes more than 1.5% of the cell area back; synthesis stays as released.
@@ -215,20 +212,20 @@ results repeat exactly at the pinned eight threads.
      - Scan enable at the whole period; setup margin 0.10 ns
      - 97.28 mW, 46.22%; setup +0.287, hold +0.097 ns; insertion 2.545, skew 0.399, port skew 0.218 ns
    * - 2
-     - Slack given back for area (``-spend_slack``) and power recovery on global routes
+     - Slack given back for area and power recovery on global routes
      - Recovery changed no cell; the placement moved and the tree came out at 2.58 to 2.77 ns. Dropped
    * - 3
      - Setup repair of failing paths alone
      - 96.34 mW, 46.14%; +0.173, +0.114; 2.539, 0.408, 0.238
    * - 4
-     - Placement and repair priced on random inputs (``set_power_test -vectorless``)
+     - Placement and repair priced on random inputs
      - A ready input to its clock gate missed by 0.40 ns after the tree, -0.27 ns on global routes.
        Stopped before detailed routing
    * - 5
      - Placement and repair priced on the workload's port activity from the RTL bench
      - Routed at -0.38 ns in the flow with a deeper tree (2.98 ns mean). Dropped
    * - 6, 7
-     - Synthesis with the workload's activity and ``-goal power``; synthesis at ``-effort high``
+     - Synthesis for power with the workload's activity; synthesis at high effort
      - Above (Synthesis); 7 missed by 0.52 ns after the tree and stopped
    * - 8, 9
      - The product stage's selects registered (scratch RTL); 9 adds a full repair where a path stays

@@ -1,5 +1,10 @@
 # Shared flow procedures
 
+# Read the layout tool's hooks
+if {[info exists env(FLOW_TOOL_HOOKS)]} {
+  source $env(FLOW_TOOL_HOOKS)
+}
+
 proc log_step {text} {
   puts "flow: $text"
   flush stdout

@@ -16,7 +16,7 @@ report_clock_skew > [file join $env(FLOW_BUILD) reports 4_cts.skew.rpt]
 # Repair setup and hold at both corners
 log_step "timing repair after the tree"
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_scope_options $setup_repair_scope]
 if {$setup_repair_fallback ne "" && [worst_slack -max] < $setup_repair_fallback} {
   log_step [format "setup repair leaves %.3f ns: repair again on every path" [worst_slack -max]]
   repair_timing -setup -setup_margin $setup_margin

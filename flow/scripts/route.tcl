@@ -28,7 +28,7 @@ if {$early_leaf_limit > 0.0} {
   }
 }
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin {*}[setup_repair_scope_options $setup_repair_scope]
 if {$setup_repair_fallback ne "" && [worst_slack -max] < $setup_repair_fallback} {
   log_step [format "setup repair leaves %.3f ns: repair again on every path" [worst_slack -max]]
   repair_timing -setup -setup_margin $setup_margin

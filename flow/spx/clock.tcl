@@ -45,7 +45,7 @@ set delay_cells {}
 while {$gap > $step / 2.0} {
   # Where the grade asks for it, a buffer that would make the register tree later than the core tree is
   # taken back, so that the register tree ends no more than one buffer early.
-  if {$clock_balance_early} { begin_trial }
+  if {$clock_balance_early} { layout_trial_begin }
   set cell [insert_buffer -buffer_cell $clock_buffer_cell -net $scan_reg_clock \
     -buffer_name ${scan_reg_clock}_delay -net_name ${scan_reg_clock}_delayed]
   estimate_parasitics -placement
@@ -54,12 +54,12 @@ while {$gap > $step / 2.0} {
   set step [expr {$last - $gap}]
   if {$clock_balance_early} {
     if {$gap < 0.0} {
-      end_trial -undo
+      layout_trial_end 0
       estimate_parasitics -placement
       set gap [clock_gap]
       break
     }
-    end_trial -keep
+    layout_trial_end 1
   }
   lappend delay_cells $cell
   if {$step <= 0.0 || [llength $delay_cells] > 40} {

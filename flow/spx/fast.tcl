@@ -35,7 +35,7 @@ set setup_margin 0.15
 # Setup repair changes the cells of failing paths alone; left free it resized 26,265 cells after the
 # tree and 7,614 on global routes, where it reports most of those as on paths that met. Where a path stays
 # more than 0.05 ns short, repair runs again on every path.
-set setup_repair_options {-few_cells}
+set setup_repair_scope failing
 set setup_repair_fallback -0.05
 
 # Clock trees

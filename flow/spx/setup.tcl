@@ -102,9 +102,10 @@ set static_ports {test_mode}
 # pads hold to 0.1 ns at the fast corner because the sign-off extraction differs from the flow's estimates.
 set setup_margin 0.30
 set hold_margin 0.10
-# Setup repair after the tree and on global routes resizes cells on every path as it sees fit. A grade
-# that narrows it may name a worst slack below which the repair runs again on every path; empty is never.
-set setup_repair_options {}
+# Setup repair after the tree and on global routes resizes cells on every path as it sees fit (scope
+# all). A grade that narrows it to failing paths may name a worst slack below which the repair runs
+# again on every path; empty is never.
+set setup_repair_scope all
 set setup_repair_fallback {}
 
 # Global routing
