@@ -184,6 +184,19 @@ def check_core(report, layout, settings, sizes, low, high):
                  f"{100 * utilisation:.2f}% of the core (cells, taps and macros, no fillers or decaps), allowed {100 * low:.2f} to {100 * high:.2f}%")
 
 
+def check_shape(report, layout, low, high):
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+    if width <= 0 or height <= 0:
+        report.check("die shape", False, f"{width:.2f} x {height:.2f} um is no outline")
+        return
+    ratio = width / height
+    along = "east-west" if width >= height else "north-south"
+    report.check("die shape", low <= ratio <= high and width >= height,
+                 f"{width:.2f} x {height:.2f} um, {ratio:.3f}:1 with the long side {along}, "
+                 f"allowed {low:.2f} to {high:.2f} east-west")
+
+
 def macro_boxes(layout, sizes, settings):
     plan = tcl_words(settings["macro_plan"])
     boxes = {}
@@ -438,8 +451,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--utilisation", type=float, nargs=2, default=(0.40, 0.465),
                         help="allowed range; a placed design still lacks the clock tree and hold repair")
+    parser.add_argument("--aspect", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help="allowed die width over height, with the long side east-west")
     parser.add_argument("--break-orientation", nargs=2, metavar=("DEF", "BROKEN_DEF"))
     args = parser.parse_args()
+    if args.aspect and not 0 < args.aspect[0] <= args.aspect[1]:
+        parser.error("--aspect needs 0 < MIN <= MAX")
     if args.break_orientation:
         break_orientation(*args.break_orientation)
         return
@@ -457,6 +474,8 @@ def main():
     report = Report()
     check_settings(report, settings)
     check_core(report, layout, settings, sizes, *args.utilisation)
+    if args.aspect:
+        check_shape(report, layout, *args.aspect)
     check_macros(report, layout, sizes, settings)
     check_pins(report, layout, settings)
     check_clock_pins(report, layout, settings, sizes)

@@ -16,6 +16,7 @@ PIN_IGNORED = {"NET", "SPECIAL", "DIRECTION", "USE", "NETEXPR", "SUPPLYSENSITIVI
                "GROUNDSENSITIVITY"}
 EDGES = ["N", "E", "S", "W", "interior"]
 SHOWN = 10
+SUPPLY_USES = {"POWER", "GROUND"}
 
 
 class ParseError(Exception):
@@ -77,6 +78,7 @@ class Layout:
         self.components = 0
         self.macros = {}
         self.pins = {}
+        self.supplies = set()
         self.read()
 
     def read(self):
@@ -185,6 +187,8 @@ class Layout:
             if head[0] in self.pins:
                 raise ParseError(f"{where}: pin {head[0]} appears twice")
             self.pins[head[0]] = self.pin_ports(options, where)
+            if any(option[0] == "USE" and option[1:2] and option[1] in SUPPLY_USES for option in options):
+                self.supplies.add(head[0])
 
     @staticmethod
     def pin_ports(options, where):
@@ -415,6 +419,191 @@ def plant_move(source, target, step):
     return moved
 
 
+# Derivative pins
+
+def pin_layers(ports):
+    return sorted({params[0] for _, shapes in ports for kind, params, _ in shapes if kind != "VIA" and params})
+
+
+def pin_geometry(ports):
+    """Shapes of each port relative to its placement point, with the orientation and without the layer."""
+    return sorted((orient, tuple(sorted((kind, params if kind == "VIA" else params[1:], shape)
+                                        for kind, params, shape in shapes)))
+                  for (_, _, _, orient), shapes in ports)
+
+
+def strap_geometry(ports):
+    """Direction and width of the rectangles of a supply pin, leaving their number and length aside."""
+    found = set()
+    for (_, _, _, orient), shapes in ports:
+        for kind, params, shape in shapes:
+            if kind != "LAYER":
+                found.add((orient, kind, params[1:] if kind == "POLYGON" else params, shape))
+                continue
+            (x0, y0), (x1, y1) = shape
+            width, height = abs(x1 - x0), abs(y1 - y0)
+            found.add((orient, kind, params[1:], "east-west" if width >= height else "north-south",
+                       min(width, height)))
+    return sorted(found, key=repr)
+
+
+def describe_geometry(ports, units):
+    (_, _, _, orient), shapes = ports[0]
+    if not shapes:
+        return f"no shape, {orient}"
+    kind, params, shape = shapes[0]
+    corners = " ".join(f"({microns(x, units)}, {microns(y, units)})" for x, y in shape)
+    count = sum(len(port_shapes) for _, port_shapes in ports)
+    more = f" and {count - 1} more shapes" if count > 1 else ""
+    return f"{kind} {' '.join(params)} {corners} {orient}{more}"
+
+
+def describe_straps(ports, units):
+    straps = Counter()
+    for _, shapes in ports:
+        for kind, _, shape in shapes:
+            if kind == "LAYER":
+                (x0, y0), (x1, y1) = shape
+                width, height = abs(x1 - x0), abs(y1 - y0)
+                straps[("east-west" if width >= height else "north-south", min(width, height),
+                        max(width, height))] += 1
+    return ", ".join(f"{count} {direction} {microns(width, units)} um wide and {microns(length, units)} um long"
+                     for (direction, width, length), count in sorted(straps.items()))
+
+
+def compare_derivative(report, frozen, derivative):
+    units = frozen.units
+    report.check("units", frozen.units == derivative.units, f"{frozen.units} per micron"
+                 + ("" if frozen.units == derivative.units else f", derivative {derivative.units}"))
+    if frozen.units != derivative.units:
+        return
+
+    # pin names
+    missing = [name for name in frozen.pins if name not in derivative.pins]
+    added = [name for name in derivative.pins if name not in frozen.pins]
+    for name in missing:
+        report.check(f"pin {name}", False, "missing from the derivative")
+    for name in added:
+        report.check(f"pin {name}", False, "added in the derivative")
+    if not missing and not added:
+        report.check("pin names", True, f"{len(frozen.pins)} pins in both")
+    common = [name for name in frozen.pins if name in derivative.pins]
+
+    # die edge of each pin
+    frozen_table, derivative_table = pin_table(frozen), pin_table(derivative)
+    frozen_edges = {row[0]: row[1] for row in frozen_table}
+    derivative_edges = {row[0]: row[1] for row in derivative_table}
+    wrong = [name for name in common if frozen_edges[name] != derivative_edges[name]]
+    for name in wrong:
+        report.check(f"pin {name} edge", False, f"{frozen_edges[name]}, derivative {derivative_edges[name]}")
+    if not wrong:
+        counts = Counter(frozen_edges[name] for name in common)
+        report.check("pin edges", True, ", ".join(f"{edge} {count}" for edge, count in sorted(
+            counts.items(), key=lambda item: (EDGES.index(item[0]) if item[0] in EDGES else len(EDGES), item[0]))))
+
+    # layers
+    wrong = [name for name in common if pin_layers(frozen.pins[name]) != pin_layers(derivative.pins[name])]
+    for name in wrong:
+        report.check(f"pin {name} layer", False, f"{' '.join(pin_layers(frozen.pins[name])) or 'none'}, "
+                     f"derivative {' '.join(pin_layers(derivative.pins[name])) or 'none'}")
+    if not wrong:
+        report.check("pin layers", True, f"{len(common)} pins on their frozen layers")
+
+    # shapes relative to the placement point
+    # Supply pins are the met5 straps of the core grid, whose number and length follow the outline, so only
+    # their direction and width are compared.
+    supplies = [name for name in common if name in frozen.supplies]
+    wrong = []
+    for name in common:
+        old, new = frozen.pins[name], derivative.pins[name]
+        if name in supplies:
+            if strap_geometry(old) != strap_geometry(new):
+                wrong.append(name)
+                report.check(f"pin {name} shape", False, f"straps {describe_straps(old, units)}, "
+                             f"derivative {describe_straps(new, units)}")
+        elif pin_geometry(old) != pin_geometry(new):
+            wrong.append(name)
+            report.check(f"pin {name} shape", False, f"{describe_geometry(old, units)}, "
+                         f"derivative {describe_geometry(new, units)}")
+    if not wrong:
+        report.check("pin shapes", True, f"{len(common) - len(supplies)} signal pins with the frozen shapes and "
+                     f"orientation, {len(supplies)} supply pins with the frozen strap direction and width")
+        for name in supplies:
+            print(f"  {name} straps {describe_straps(frozen.pins[name], units)}, "
+                  f"derivative {describe_straps(derivative.pins[name], units)}")
+
+    # order along each edge
+    edges = sorted({row[1] for row in frozen_table + derivative_table} - set(EDGES) - {"unplaced"})
+    for edge in EDGES[:-1] + edges:
+        old = [row[0] for row in frozen_table if row[1] == edge]
+        new = [row[0] for row in derivative_table if row[1] == edge]
+        if not old and not new:
+            continue
+        detail = f"{len(old)} pins"
+        if old != new:
+            first = next((index for index, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+            detail += (f", derivative {len(new)}, first difference at order {first + 1}: "
+                       f"{old[first] if first < len(old) else 'none'}, derivative "
+                       f"{new[first] if first < len(new) else 'none'}")
+        report.check(f"pin order {edge}", old == new, detail)
+
+
+def plant_pin_layer(source, target):
+    """Copy a layout with the first signal pin's shape moved one routing layer up."""
+    moved = None
+    in_pins = special = False
+    name = None
+    with open(source) as original, open(target, "w") as copy:
+        for line in original:
+            words = line.split()
+            if words[:1] == ["PINS"]:
+                in_pins = True
+            elif words[:2] == ["END", "PINS"]:
+                in_pins = False
+            elif in_pins and moved is None:
+                if words[:1] == ["-"] and len(words) > 1:
+                    name, special = words[1], False
+                special = special or "SPECIAL" in words
+                if not special:
+                    line, count = re.subn(r"(\+ LAYER met)([1-4])\b",
+                                          lambda match: f"{match.group(1)}{int(match.group(2)) + 1}", line, count=1)
+                    if count:
+                        layer = int(re.search(r"\+ LAYER met(\d)", line).group(1))
+                        moved = (name, f"met{layer - 1}", f"met{layer}")
+            copy.write(line)
+    if moved is None:
+        raise ParseError(f"{source}: no signal pin on met1 to met4 to move")
+    return moved
+
+
+def derivative_mode(args, frozen):
+    # plant a pin on another layer in a copy
+    path = args.derivative
+    planted = None
+    if args.plant_pin_layer:
+        source = args.derivative or args.frozen
+        planted, old, new = plant_pin_layer(source, args.plant_pin_layer)
+        print(f"check_macros_frozen: wrote {args.plant_pin_layer} with pin {planted} moved from {old} to {new}",
+              flush=True)
+        path = args.plant_pin_layer
+
+    # compare the pins alone
+    print(f"check_macros_frozen: reading {path}", flush=True)
+    derivative = Layout(path)
+    print(f"check_macros_frozen: {len(derivative.macros)} macros, {len(derivative.pins)} pins, "
+          f"{len(derivative.rows)} rows, {derivative.components} components; comparing pins only", flush=True)
+    report = Report()
+    compare_derivative(report, frozen, derivative)
+    print(f"check_macros_frozen: {report.passed} passed, {len(report.failed)} failed")
+    if planted:
+        if report.failed != [f"pin {planted} layer"]:
+            print(f"FAIL planted pin layer: the comparison did not fail on the layer of pin {planted} alone")
+            sys.exit(1)
+        print(f"PASS planted pin layer: the comparison failed on the layer of pin {planted} alone")
+        return
+    sys.exit(1 if report.failed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the macros, pins and outline of an ECO layout "
                                                  "with the frozen one")
@@ -424,9 +613,17 @@ def main():
                         help="write a copy of the ECO DEF (or the frozen one) with its first macro moved by "
                              "one site, and require the comparison to fail on that macro alone")
     parser.add_argument("--pin-order", metavar="CSV", help="write the pin order of the frozen DEF")
+    parser.add_argument("--derivative", metavar="DEF",
+                        help="routed DEF of a derivative with its own outline, whose pins alone are compared: "
+                             "names, edges, layers, shapes about their placement points and order along each edge")
+    parser.add_argument("--plant-pin-layer", metavar="OUT",
+                        help="write a copy of the derivative DEF (or the frozen one) with one signal pin moved a "
+                             "routing layer up, and require the pin comparison to fail on that pin alone")
     args = parser.parse_args()
-    if not (args.eco or args.plant_move or args.pin_order):
-        parser.error("give --eco, --plant-move or --pin-order")
+    if not (args.eco or args.plant_move or args.pin_order or args.derivative or args.plant_pin_layer):
+        parser.error("give --eco, --plant-move, --pin-order, --derivative or --plant-pin-layer")
+    if (args.derivative or args.plant_pin_layer) and (args.eco or args.plant_move):
+        parser.error("--derivative and --plant-pin-layer do not go with --eco or --plant-move")
 
     # read the frozen layout
     print(f"check_macros_frozen: reading {args.frozen}", flush=True)
@@ -436,6 +633,9 @@ def main():
     if args.pin_order:
         write_pin_order(frozen, args.pin_order)
         print(f"check_macros_frozen: wrote the pin order to {args.pin_order}")
+    if args.derivative or args.plant_pin_layer:
+        derivative_mode(args, frozen)
+        return
     if not (args.eco or args.plant_move):
         return
 
