@@ -9,4 +9,5 @@ include verify.mk
 include kit.mk
 include flow/eco.mk
 include flow/fast.mk
+include flow/compact.mk
 include flow/views.mk

@@ -1,7 +1,8 @@
 # Implementation flow through placement
 
 DESIGN := spx
-# Grade: base (78 MHz, the frozen block and its kit-update ECO) or fast (100 MHz on the updated kit)
+# Grade: base (78 MHz, the frozen block and its kit-update ECO), fast (100 MHz on the updated kit) or
+# compact (78 MHz on the updated kit in a smaller outline)
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD ?= build/$(DESIGN)
@@ -9,14 +10,19 @@ CORE_PERIOD := 12.82
 else ifeq ($(GRADE),fast)
 BUILD ?= build/$(DESIGN)-fast
 CORE_PERIOD := 10.0
+else ifeq ($(GRADE),compact)
+BUILD ?= build/$(DESIGN)-compact
+CORE_PERIOD := 12.82
 else
-$(error GRADE is base or fast, not $(GRADE))
+$(error GRADE is base, fast or compact, not $(GRADE))
 endif
 KIT_BUILD ?= build/kit
 # Sign-off variant of the grade's layout
-# The fast grade keeps the frozen 78 MHz layout's outline and pins, so its sign-off reads that layout too.
+# The fast grade keeps the frozen 78 MHz layout's outline and pins, and the compact derivative its pin
+# order, so their sign-offs read that layout too.
 FROZEN_BUILD ?= build/$(DESIGN)
-SIGNOFF_GRADE := $(if $(filter fast,$(GRADE)),-D variant=fast -D fast_build=$(BUILD) -D kit_build=$(KIT_BUILD))
+SIGNOFF_GRADE := $(if $(filter fast,$(GRADE)),-D variant=fast -D fast_build=$(BUILD) -D kit_build=$(KIT_BUILD)) \
+	$(if $(filter compact,$(GRADE)),-D frozen_build=$(FROZEN_BUILD) -D kit_build=$(KIT_BUILD))
 SIGNOFF_BUILD := $(if $(filter fast,$(GRADE)),$(FROZEN_BUILD),$(BUILD))
 GRADE_KIT_FILES := $(addprefix $(KIT_BUILD)/,sky130_fd_sc_hd.tlef rules.openrcx.sky130A.min.calibre \
 	rules.openrcx.sky130A.nom.calibre rules.openrcx.sky130A.max.calibre setRC.tcl banned_cells.txt)
@@ -54,13 +60,13 @@ INSERTED_OUTPUTS := scan_out
 FLOW_LIB_DIR := flow/lib
 FLOW_BLOCK_DIR := flow/$(DESIGN)
 # The ECO's and the fast grade's settings and the updated kit's are read only where they apply.
-FLOW_GRADE_TCL := $(addprefix $(FLOW_BLOCK_DIR)/,eco.tcl fast.tcl kit.tcl)
+FLOW_GRADE_TCL := $(addprefix $(FLOW_BLOCK_DIR)/,eco.tcl fast.tcl compact.tcl kit.tcl)
 FLOW_TCL := $(filter-out $(FLOW_GRADE_TCL),$(sort $(wildcard $(FLOW_LIB_DIR)/*.tcl $(FLOW_BLOCK_DIR)/*.tcl))) \
-	$(if $(filter fast,$(GRADE)),$(FLOW_BLOCK_DIR)/fast.tcl $(FLOW_BLOCK_DIR)/kit.tcl) $(PNR_HOOKS)
+	$(if $(filter fast compact,$(GRADE)),$(FLOW_BLOCK_DIR)/$(GRADE).tcl $(FLOW_BLOCK_DIR)/kit.tcl) $(PNR_HOOKS)
 # The clock tree's own settings are read from the clock stage on, so placement does not wait on them.
 PLACE_TCL := $(filter-out $(FLOW_BLOCK_DIR)/clock.tcl,$(FLOW_TCL))
 FUNC_SDC := constraints/func.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(filter compact,$(GRADE)),_compact).toml
 
 # Content stamps
 # A stamp is rewritten only when the sum of its file changes, so that stages follow content, not dates.
@@ -75,12 +81,13 @@ $(HASH)/%.sha: % FORCE
 # Settings files, rewritten only when a setting changes
 write_setting = $(shell mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
-# The fast grade synthesizes for the updated kit: its technology LEF, and its banned cells kept out.
-ifeq ($(GRADE),fast)
+# The fast grade and the compact derivative synthesize for the updated kit: its technology LEF, and its
+# banned cells kept out.
+ifneq ($(filter fast compact,$(GRADE)),)
 SYNTH_TECH_LEF := $(KIT_BUILD)/sky130_fd_sc_hd.tlef
 SYNTH_KIT_FILES := $(GRADE_KIT_FILES)
 SYNTH_DONT_USE_FILE := $(KIT_BUILD)/banned_cells.txt
-FLOW_GRADE_ENV := FLOW_GRADE=fast FLOW_KIT=$(KIT_BUILD)
+FLOW_GRADE_ENV := FLOW_GRADE=$(GRADE) FLOW_KIT=$(KIT_BUILD)
 else
 SYNTH_TECH_LEF := $(KIT_LEF_DIR)/sky130_fd_sc_hd.tlef
 SYNTH_KIT_FILES :=

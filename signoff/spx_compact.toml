@@ -1,6 +1,6 @@
 # Burford-SPX compact derivative sign-off configuration
 
-include = ["signoff/spx_compact.limits.toml"]
+include = ["signoff/spx_compact.limits.toml", "signoff/compact_power.toml"]
 name = "spx_compact"
 design = "design.json"
 

@@ -104,10 +104,12 @@ proc soft_blockage {x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create [block] [um $x0] [um $y0] [um $x1] [um $y1]]
   $blockage setSoft
 }
-foreach {left right} {u_fft_ram0_0 u_fft_ram0_1 u_fft_ram1_0 u_fft_ram1_1} {
+set channel_pairs {u_fft_ram0_0 u_fft_ram0_1 u_fft_ram1_0 u_fft_ram1_1}
+if {[info exists macro_channel_keepouts]} { lappend channel_pairs {*}$macro_channel_keepouts }
+foreach {left right} $channel_pairs {
   lassign [dict get $placed_macros $left] x0 y0 x1 y1
   lassign [dict get $placed_macros $right] u0 v0 u1 v1
-  soft_blockage $x1 $y0 $u0 $y1
+  soft_blockage $x1 [expr {max($y0, $v0)}] $u0 [expr {min($y1, $v1)}]
 }
 dict for {ending box} $placed_macros {
   lassign $box x0 y0 x1 y1
@@ -140,7 +142,7 @@ proc free_stretch {side} {
   set edges [lsort -real $edges]
   set best {0 0}
   foreach {start end} $edges {
-    if {$end - $start > [lindex $best 1] - [lindex $best 0]} { set best [list $start $end] }
+    if {$end - $start > [lindex $best 1] - [lindex $best 0] + 0.01} { set best [list $start $end] }
   }
   return $best
 }
