@@ -11,3 +11,4 @@ include flow/eco.mk
 include flow/fast.mk
 include flow/compact.mk
 include flow/views.mk
+include flow/scan_enable.mk
