@@ -406,6 +406,106 @@ and both resets released. ``scan_en`` opens every clock gate of the block, the S
 included. ``make scan-sim`` and ``make
 scan-sim-eco`` shift through every chain of each layout's netlist.
 
+Scan enable timing
+------------------
+
+The tester changes ``scan_en`` between the last shift edge and the capture edge, and back after the
+capture, with both clocks at 20 MHz. Its net runs from the north-edge pin through a buffer tree to the SE
+pin of every scan flop and the TE pin of every clock gate (pin SCE of the sdf, sedf and sdlclkp cells).
+Both sign-off modes hold ``scan_en`` constant, low in ``func`` and high in ``shift``, so no sign-off check
+times this net. The figures below are the project's own measurement.
+
+``make scan-enable`` times each routed layout as its sign-off reads it: the DEF, the kit's cell Liberty
+and the SRAMs' typical views, and the sign-off's own parasitics of each corner, one corner to a session.
+Its constraints (``constraints/scan_enable.sdc``) are those of scan shift with ``scan_en`` left free at an
+input delay of 0 against both clocks. Clocks propagate from the ports, and every time counts from the
+clock edge at the ports with the ports driven by sky130_fd_sc_hd__buf_4, as in sign-off. Setup is taken at
+ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC. Every delay carries the sign-off's derates
+(0.95 early and 1.05 late, 0.90 and 1.10 on the SRAMs), and the window below includes its clock
+uncertainty of 0.38 ns for setup and 0.05 ns for hold. The measurement covers every SE and TE pin and
+fails unless it reaches exactly as many as the netlist holds.
+
+.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable-base``, ``-eco`` and ``-fast`` at commit 86962c3)
+   :header-rows: 1
+
+   * - Layout
+     - SE / TE pins
+     - Latest arrival at ss
+     - Its clock arrival and setup
+     - Earliest arrival at ff
+     - Its clock arrival and hold
+   * - Frozen
+     - 5,509 / 65
+     - 3.428 ns at ``u_correlator.magnitude_delay[7]$_DFFE_PP_/SCE``
+     - 2.272 ns, 0.455 ns
+     - 0.517 ns at ``u_fft.write_data[1][8]$_DFFE_PP_/SCE``
+     - 0.909 ns, -0.134 ns
+   * - ECO
+     - 5,509 / 65
+     - 3.607 ns at ``u_correlator.magnitude_delay[7]$_DFFE_PP_/SCE``
+     - 2.368 ns, 0.462 ns
+     - 0.540 ns at ``u_fft.write_data[0][12]$_DFFE_PP_/SCE``
+     - 0.939 ns, -0.134 ns
+   * - Fast
+     - 5,509 / 79
+     - 5.579 ns at ``u_correlator.sum_im[6]$_DFFE_PP_/SCE``
+     - 2.453 ns, 0.727 ns
+     - 0.554 ns at ``u_input.obs_data[1]$_DFF_P_/SCE``
+     - 0.982 ns, -0.068 ns
+   * - Compact
+     - not yet measured
+     -
+     -
+     -
+     -
+
+At each pin, ``scan_en`` must settle (late arrival + setup + uncertainty - early clock arrival) before a
+clock edge at ss, and must not change until (late clock arrival + hold + uncertainty - early arrival)
+after it at ff. The window below is the worst of these over every SE and TE pin, which is not always where
+the extreme arrivals are. Because a clock gate's clock arrives about 1 ns ahead of the registers behind
+it, a clock gate sets the settling time on every layout.
+
+.. list-table:: Steady window of ``scan_en`` around each ``core_clk`` and ``reg_clk`` edge at 20 MHz
+   :header-rows: 1
+
+   * - Layout
+     - Settle before the edge
+     - Steady after the edge, ff
+     - Steady after the edge, ss
+     - Free in the 50 ns cycle
+   * - Frozen
+     - 2.673 ns (``u_fir.g_bank[1].g_part[1].u_word_gate.u_cell/SCE``)
+     - 0.422 ns (``u_lms.coef_im[6][9]$_SDFF_PP0_/SCE``)
+     - 0.965 ns
+     - 46.36 ns
+   * - ECO
+     - 2.759 ns (``u_fir.g_bank[1].g_part[1].u_word_gate.u_cell/SCE``)
+     - 0.426 ns (``u_lms.coef_im[6][9]$_SDFF_PP0_/SCE``)
+     - 0.992 ns
+     - 46.25 ns
+   * - Fast
+     - 4.927 ns (``u_lms.u_step_gate.u_cell/SCE``)
+     - 0.447 ns (``u_input.obs_data[16]$_DFF_P_/SCE``)
+     - 0.923 ns
+     - 44.15 ns
+   * - Compact
+     - not yet measured
+     -
+     -
+     -
+
+Note that the hold side is wider at ss than at ff. Every delay is more than twice as long at ss, and so is
+the time by which the clock arrives after the earliest ``scan_en``. The last column therefore counts the
+ss hold side. On every released layout ``scan_en`` may change from 1.0 ns after a clock edge until 5.0 ns
+before the next one, which leaves 44 ns of each 50 ns cycle. Each layout writes ``scan_enable.txt`` and a
+table of every pin (``scan_enable.csv``) to its ``reports`` folder, and each corner's session takes 19 to
+24 s.
+
+The compact derivative is measured by ``make scan-enable-compact`` in the same way once its sign-off has
+written its parasitics. Until then that target, and with it ``make scan-enable``, fails on the missing
+SPEF. ``make scan-enable-bad`` gives the measurement the frozen layout with a slow-corner SPEF that lacks
+the ``scan_en`` net, and passes only if the measurement fails because that net has no parasitics.
+
 Kit update
 ----------
 
