@@ -358,7 +358,7 @@ def trace_back(layout, nets, net, through_gates):
         master = layout.components[component][0]
         if through_gates and "sdlclkp" in master:
             net = nets.get((component, "CLK"))
-        elif re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)", master):
+        elif re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)|__clkdlybuf", master):
             net = nets.get((component, "A"))
         else:
             return None
@@ -380,7 +380,7 @@ def reach(layout, nets, net):
                 ports.add(pin)
             elif pin == "SCD":
                 flops.append(component)
-            elif pin == "A" and re.search(r"__(clk)?(buf|inv)|__dly", layout.components[component][0]):
+            elif pin == "A" and re.search(r"__(clk)?(buf|inv)|__(clk)?dly", layout.components[component][0]):
                 todo.append(nets.get((component, "X")) or nets.get((component, "Y")))
     return flops, ports
 
