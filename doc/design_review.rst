@@ -411,3 +411,59 @@ sign-off timing at ss on the current fast layout (run record *Speed grade*).
      - The latency is stated for a delivered sample with ``res_tready`` high; a residual that the link
        cannot take is dropped and counted, as the interface defines.
      - ``backpressure`` bench run
+
+Scan enable and compact derivative review
+-----------------------------------------
+
+The plan's sections Scan enable timing and Compact derivative were reviewed by reading, against the
+specification, the plan, the compact limits and the release 1.3 constraints, scripts and records. The
+compact geometry was recomputed from the flow's own rules: a north-west channel of 76.8 um, bands of
+374 um at the west and 412 um in the centre, and pin spans that fit their free edges. C1 is serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Timing ``scan_en`` in ``shift`` (input delay 10 ns) would make the SE pin of each of the 5,509
+       scan flops a port register. Port skew is the largest offset of a port register from the mean
+       arrival over all modes, so the fast layout's 0.39 ns of tree skew would give at least
+       0.195 ns, about 0.24 ns on its late side, against its 0.22 ns goal, and ``spx-base`` and
+       ``spx-fast`` would no longer pass.
+     - Serious
+     - The sign-off modes stay as they are. The hand-off notes give, for each layout, the latest
+       arrival of ``scan_en`` at any SE or TE pin at ss and the earliest at ff, with the setup and
+       hold of the pin that it reaches, on the routed layout with the sign-off's parasitics, and the
+       window in which the tester holds ``scan_en`` steady around a capture edge.
+     - ``make scan-enable`` on all four layouts, and ``make scan-enable-bad``, on which the
+       measurement must fail; the sign-off's ``shift`` mode, unchanged, on every layout
+   * - C2
+     - The compact layout fills about 61% of its core (1.616 mm2 of macros and about 0.45 mm2 of cells
+       and taps in 3.40 mm2), against the 46% of the hand-off sheet, which sized the released
+       outline.
+     - Moderate
+     - The released layouts keep 46%. The derivative's outline is its own specification: a quarter
+       less die area, traded against the sheet's routing allowance, with its utilisation band derived
+       in the plan and held by the floorplan check.
+     - ``make compact-check-floorplan`` and ``compact-check-floorplan-placed``; global routing
+       without overflow; sign-off of ``spx_compact``
+   * - C3
+     - With a maximum die area alone, a 2,500 x 1,250 um or a 3:1 die would pass, and any later change
+       of the outline moves every pin under the SoC.
+     - Moderate
+     - A die area window of 3.45 to 3.50 mm2 in the compact limits, the 2:1 shape held by the
+       floorplan check, and the outline fixed at the first floorplan.
+     - The sign-off's ``die_area_um2`` goal; ``make compact-check-floorplan-bad``, which must fail on
+       a die three times as wide as tall
+   * - C4
+     - Holding only ``test_mode`` in ``shift`` would drop the case analysis of both resets, leave the
+       reset paths unconstrained in ``shift`` with the synchronisers bypassed, and fail the crossing
+       check, whose reset entries cover ``func`` only.
+     - Moderate
+     - Withdrawn with C1: the shift constraints stay as they are.
+     - The sign-off's ``shift`` mode on every layout
