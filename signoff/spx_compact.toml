@@ -99,3 +99,45 @@ reason = "Registers are whole words and address bits 1 and 0 are ignored."
 start = "$frozen_build/6_final.def"
 keep = ["pin_order"]
 reason = "The derivative has its own, smaller outline, so its pins stand at new positions. Each edge keeps the frozen block's pins in the same order, so that the SoC routes to it as to the released block."
+
+# Port skew of the core clock, held since the derivative's first sign-off
+[[goal]]
+figure = "port_skew_ns"
+max = 0.20
+
+# Faults for the compact layout's own checks
+[[fault]]
+name = "compact_scan_chain_swap"
+build = "python3 tests/scan/scan_chains.py --chains $build/reports/scan_chains.txt --netlist $build/6_final.v --fault swap --output $build/6_final.swapped.v && mv $build/6_final.swapped.v $build/6_final.v"
+command = "make scan-sim SCAN_NETLIST=$build/6_final.v SCAN_CHAINS=$build/reports/scan_chains.txt SCAN_OUT=build/dft/scan-compact"
+says = "SCAN SHIFT FAIL"
+needs = ["$build/6_final.v"]
+release = true
+
+[[fault]]
+name = "compact_banned_buffer_planted"
+build = "python3 tests/faults/plant_cell.py $build/6_final.def sky130_fd_sc_hd__buf_1"
+command = "python3 scripts/banned_cells.py --banned $kit_build/banned_cells.txt --def $build/6_final.def --expect-none"
+says = "banned instances"
+needs = ["$build/6_final.def"]
+
+[[fault]]
+name = "compact_die_stretched"
+build = "python3 tests/faults/stretch_die.py $build/6_final.def"
+command = "FLOW_GRADE=compact FLOW_KIT=$kit_build python3 scripts/check_floorplan.py --settings flow/spx/setup.tcl --def $build/6_final.def --aspect 1.98 2.02 --utilisation 0.58 0.64"
+says = "FAIL die shape"
+needs = ["$build/6_final.def"]
+
+[[fault]]
+name = "compact_pin_layer_moved"
+build = "python3 scripts/check_macros_frozen.py --frozen $frozen_build/6_final.def --derivative $build/6_final.def --plant-pin-layer $build/6_final.planted.def && mv $build/6_final.planted.def $build/6_final.def"
+command = "python3 scripts/check_macros_frozen.py --frozen $frozen_build/6_final.def --derivative $build/6_final.def"
+says = "FAIL pin core_clk layer"
+needs = ["$build/6_final.def", "$frozen_build/6_final.def"]
+
+[[fault]]
+name = "compact_power_feed_moved"
+build = "python3 tests/faults/edit_text.py signoff/compact_power.toml '[\"met5\", 10.620' '[\"met5\", 12.620'"
+command = "python3 scripts/power_sources.py --check $build/6_final.def met5 signoff/compact_power.toml"
+says = "differs from the feed points"
+needs = ["$build/6_final.def"]

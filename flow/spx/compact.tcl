@@ -20,9 +20,11 @@ set macro_channel_keepouts {u_delay_ram0 u_fft_ram0_0 u_fft_ram0_1 u_power_ram u
 
 # Placement
 # Port buffers are held beside their pins, as in the fast grade, so that every port net stays within
-# 50 um of its pin.
+# 50 um of its pin. Cells are placed at a density of 0.70: at 0.60 the filter's product stage missed by
+# 0.44 ns after placement and repair after the tree resized it on every path, and the shorter wires at
+# 0.70 saved 1.1 mW with global routing still clean. At 0.80 the tree came out 0.15 ns later.
 set hold_port_buffers 1
-set place_density 0.60
+set place_density 0.70
 
 # Timing repair
 # The 0.30 ns reserve of the 78 MHz grade is for the kit update's wire capacitance, which this layout
