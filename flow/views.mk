@@ -1,4 +1,4 @@
-# Hand-off views of the frozen, the ECO and the fast layout
+# Hand-off views of the frozen, the ECO, the fast and the compact layout
 
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES := func shift
@@ -6,9 +6,11 @@ VIEWS_THREADS ?= $(THREADS)
 VIEWS_FROZEN_OUT ?= $(BUILD)/views_out
 VIEWS_ECO_OUT ?= $(ECO_BUILD)/views_out
 VIEWS_FAST_OUT ?= $(FAST_BUILD)/views_out
+VIEWS_COMPACT_OUT ?= $(COMPACT_BUILD)/views_out
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEWS_ECO_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
 VIEWS_FAST_SIGNOFF ?= $(FAST_SIGNOFF_OUT)
+VIEWS_COMPACT_SIGNOFF ?= $(COMPACT_SIGNOFF_OUT)
 VIEWS_CHECK := python3 scripts/views_check.py
 VIEWS_SCRIPTS := flow/scripts/views.tcl scripts/views_check.py
 READBACK_SCRIPTS := flow/scripts/views_readback.tcl scripts/views_check.py scripts/check_macros_frozen.py
@@ -18,9 +20,9 @@ VIEWS_UNANNOTATED ?= 0
 VIEWS_PLANT_PIN ?= s_axil_rdata[5]
 VIEWS_PLANT_OUTPUT ?= spur_valid
 
-.PHONY: views views-frozen views-eco views-fast views-readback-bad views-compare-bad
+.PHONY: views views-frozen views-eco views-fast views-compact views-readback-bad views-compare-bad
 
-views: views-frozen views-eco views-fast views-readback-bad views-compare-bad
+views: views-frozen views-eco views-fast views-compact views-readback-bad views-compare-bad
 
 # Views of one database: folder, database without its extension, environment, flow scripts, other inputs,
 # sign-off folder
@@ -163,6 +165,22 @@ $(eval $(call views_rules,$(VIEWS_FAST_OUT),$(FAST_BUILD)/6_final,$(FAST_VIEWS_E
 endif
 
 views-fast: $(VIEWS_FAST_OUT)/readback.txt
+
+# Compact layout, in the environment that the compact derivative's own flow runs in
+COMPACT_VIEW_DIR := $(COMPACT_BUILD)/views
+COMPACT_VIEW_FILES := $(foreach master,$(MACRO_MASTERS),$(COMPACT_VIEW_DIR)/$(master).lib $(COMPACT_VIEW_DIR)/$(master).lef)
+COMPACT_VIEWS_TCL := $(FLOW_TCL) $(FLOW_BLOCK_DIR)/compact.tcl $(FLOW_BLOCK_DIR)/kit.tcl
+COMPACT_VIEWS_ENV := FLOW_BUILD=$(COMPACT_BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
+	FLOW_VIEWS=$(COMPACT_VIEW_DIR) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(COMPACT_BUILD)/1_synth.v FLOW_HOME=$(FLOW_HOME) \
+	PDK_ROOT=$(PDK_ROOT) SPX_CORE_PERIOD=12.82 FLOW_GRADE=compact FLOW_KIT=$(KIT_BUILD)
+ifneq ($(COMPACT_BUILD),$(BUILD))
+$(COMPACT_VIEW_FILES) &: $(call hash,flow/scripts/macro_views.py)
+	python3 flow/scripts/macro_views.py $(SRAM_DIR) $(COMPACT_VIEW_DIR) $(MACRO_MASTERS)
+
+$(eval $(call views_rules,$(VIEWS_COMPACT_OUT),$(COMPACT_BUILD)/6_final,$(COMPACT_VIEWS_ENV),$(COMPACT_VIEWS_TCL),$(COMPACT_VIEW_FILES) $(KIT_FILES),$(VIEWS_COMPACT_SIGNOFF)))
+endif
+
+views-compact: $(VIEWS_COMPACT_OUT)/readback.txt
 
 # Planted copy of the frozen views: folder, model to replace
 plant_views = rm -rf $(1) && mkdir -p $(1)/readback $(1)/logs && cd $(1) && \

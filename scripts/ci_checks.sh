@@ -29,6 +29,7 @@ check "sign-off: lock, design, bench, coverage and mutants" make signoff-functio
 check "testbench at TAPS 6 and 12" bash scripts/bench_taps.sh
 check "flow to placement with its checks" make flow-ci
 check "fast grade to placement: early sign-off, floorplan and equivalence" make fast-ci
+check "compact derivative to placement: early sign-off, floorplan, pins and equivalence" make compact-ci
 check "logic cells by unit" make unit-sizes
 check "four-state reset simulation" make four-state
 check "four-state check on a faulty copy" make four-state-bad
