@@ -758,3 +758,93 @@ workload at 100 MHz. Static drop is linear in the currents and every transfer re
 is positive, so raising the macro currents by 7.7 / 6 = 1.28 raises the drop by at most that factor,
 and 1.28 times the sign-off figure bounds it. The fast grade's record run of 0918d8b reads
 0.39%, so the drop at 7.7 mW per macro stays under 0.51%, against the limit of 3%.
+
+Compact derivative
+------------------
+
+The compact derivative is the 78 MHz block in an outline about a quarter smaller, for SoC floorplans
+that cannot give the block 4.66 mm². It is the level ``spx_compact`` (top module ``spx``), built in
+``build/spx-compact`` by ``make compact`` from the same RTL (freeze 903aa49, ``TAPS`` = 11), with the same
+pins and the same behaviour at the pins, cycle for cycle. Like the fast grade, it is a fresh
+implementation on the updated kit: the banned cells are kept out from synthesis on, and met1 to met4
+carry the raised capacitance in every step. Clocks, modes, uncertainty, derates and port budgets are
+the 78 MHz grade's.
+
+The hand-off sheet's 46% sized the released outline so as to leave routing room. The derivative
+trades that room for area, so its outline is its own specification: a die area of 3.45 to 3.50 mm²,
+2:1 with the long side east-west, fixed at the first floorplan because every pin position follows it.
+The released layouts keep 46%.
+
+**Outline.** The macro plan is the frozen layout's: delay RAMs at the west ends of both rows, FFT pair 0
+north and pair 1 south in the centre, the power RAM north-east, and the south-east quadrant free for
+the AXI4-Lite, spur and residual logic, with the same 40 um inset and 60 um gap inside each pair. The
+north row sets the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - North row macros
+     - 683.10 + 2 x 479.78 + 683.10 = 2,325.76 um
+     - SRAM outlines
+   * - Insets and pair gap
+     - 2 x 40 + 60 = 140 um
+     - as frozen
+   * - Two channels of about 77 um beside the FFT pair
+     - core of about 2,620 um
+     -
+   * - Core on the site and row grid
+     - 2,620.16 x 1,297.44 um (5,696 sites, 477 rows), 3,399,541 um²
+     - 2:1 die with the frozen margins
+   * - Core origin
+     - (10.12, 10.88) um
+     - as frozen
+   * - Die
+     - 2,640.40 x 1,319.20 um (2.002:1), 3,483,216 um²
+     - inside 3.45 to 3.50 mm²
+   * - Channels after snapping to sites
+     - 76.82 um on both sides of pair 0, and west of pair 1
+     - floorplan log
+   * - Bands between the rows, after snapping the SRAM edges
+     - 374.4 um beside the 2 kbyte macros, 412.5 um between the pairs
+     - floorplan log
+   * - South-east quadrant
+     - about 800 x 850 um
+     -
+
+**Utilisation.** Synthesis on the updated kit builds 388,007 um² of cells after the scan swap. With the
+1.10 growth for tree and repair, the macros and taps on 1.6% of the rows, the netlist plans
+
+   (1,616,466 x 0.984 + 426,808) / 3,399,541 + 0.016 = 60.97%.
+
+The floorplan stops outside 55 to 66% (it only guards against a netlist that no longer fits). The
+floorplan check holds the placed layout to 56 to 64% and the routed layout to 58 to 64%, and the die to
+2:1 within 1%, long side east-west (``make compact-check-floorplan``, with a failing case on a die three
+times as wide as tall). On met1 to met4 a routed 68% has routed clean on this kit, so the band leaves
+4 points of room above the planned figure.
+
+**Pins.** Every interface stays on the frozen layout's edge, in its order, on the same layer with the
+same shapes. The floorplan places them by the frozen rules in the new outline: west and east pins
+centred on the band, north pins in the widest free stretch of the north edge that no macro faces (the
+north-west channel; of two equal channels the western is taken, as in the frozen layout), south pins
+centred on the south-east quadrant, and both clock pins in the 60 um channel of FFT pair 0. The
+sign-off's ``frozen`` table holds the pin order against the frozen layout, and ``make compact-pins-check``
+compares names, edges, layers, shapes and order, with a planted layer change that it must catch.
+
+**Channels.** The 77 um channels between the row macros are too narrow to hold logic and also carry the
+routes from the north pins and into the FFT memories' side pins, so soft blockages cover them, as they
+cover the inside of each pair. The band then holds the filter, LMS, correlator and FFT engine, and the
+south-east quadrant the register interface, spur link and residual link.
+
+**Settings.** Port buffers are held beside their pins, so that every port net stays within 50 um, and the
+tree settings are the fast grade's (no drive-2 cells in the tree, the register tree never later than
+the core tree, early leaves delayed). Setup repair changes failing paths alone and keeps a smaller
+reserve than the 78 MHz grade's 0.30 ns, which was for the kit update that this layout already carries.
+The run record *Compact derivative* gives each decided run and the final figures.
+
+**Power and IR.** The power goal is 82.0 mW on the sign-off workload, against 81.14 mW on the ECO layout.
+The grid is the released one, with met5 straps fed at both ends on the west and east core edges; the
+feed points come from the layout (``make compact-power-sources``). The shorter straps lower the drop
+against the released layouts.
