@@ -425,7 +425,7 @@ ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC. Every delay carri
 uncertainty of 0.38 ns for setup and 0.05 ns for hold. The measurement covers every SE and TE pin and
 fails unless it reaches exactly as many as the netlist holds.
 
-.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable-base``, ``-eco`` and ``-fast`` at commit 86962c3)
+.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable-base``, ``-eco`` and ``-fast`` at commit 86962c3, ``-compact`` at commit d824d25)
    :header-rows: 1
 
    * - Layout
@@ -453,11 +453,11 @@ fails unless it reaches exactly as many as the netlist holds.
      - 0.554 ns at ``u_input.obs_data[1]$_DFF_P_/SCE``
      - 0.982 ns, -0.068 ns
    * - Compact
-     - not yet measured
-     -
-     -
-     -
-     -
+     - 5,509 / 79
+     - 5.155 ns at ``u_lms.step_im[1][7]$_DFF_P_/SCE``
+     - 2.476 ns, 0.440 ns
+     - 0.526 ns at ``u_regs.coef_start[53]$_SDFFE_PP0P_/SCE``
+     - 0.951 ns, -0.063 ns
 
 At each pin, ``scan_en`` must settle (late arrival + setup + uncertainty - early clock arrival) before a
 clock edge at ss, and must not change until (late clock arrival + hold + uncertainty - early arrival)
@@ -489,21 +489,19 @@ it, a clock gate sets the settling time on every layout.
      - 0.923 ns
      - 44.15 ns
    * - Compact
-     - not yet measured
-     -
-     -
-     -
+     - 3.609 ns (``u_residual_out.u_east_gate.u_cell/SCE``)
+     - 0.412 ns (``u_regs.coef_start[53]$_SDFFE_PP0P_/SCE``)
+     - 1.016 ns
+     - 45.38 ns
 
 Note that the hold side is wider at ss than at ff. Every delay is more than twice as long at ss, and so is
 the time by which the clock arrives after the earliest ``scan_en``. The last column therefore counts the
-ss hold side. On every released layout ``scan_en`` may change from 1.0 ns after a clock edge until 5.0 ns
-before the next one, which leaves 44 ns of each 50 ns cycle. Each layout writes ``scan_enable.txt`` and a
+ss hold side. On every layout ``scan_en`` may change from 1.1 ns after a clock edge until 5.0 ns before the
+next one, which leaves 43.9 ns of each 50 ns cycle. Each layout writes ``scan_enable.txt`` and a
 table of every pin (``scan_enable.csv``) to its ``reports`` folder, and each corner's session takes 19 to
 24 s.
 
-The compact derivative is measured by ``make scan-enable-compact`` in the same way once its sign-off has
-written its parasitics. Until then that target, and with it ``make scan-enable``, fails on the missing
-SPEF. ``make scan-enable-bad`` gives the measurement the frozen layout with a slow-corner SPEF that lacks
+The compact layout is measured from its own sign-off's parasitics (``build/signoff/compact``) in the same way. ``make scan-enable-bad`` gives the measurement the frozen layout with a slow-corner SPEF that lacks
 the ``scan_en`` net, and passes only if the measurement fails because that net has no parasitics.
 
 Kit update

@@ -846,5 +846,6 @@ The run record *Compact derivative* gives each decided run and the final figures
 
 **Power and IR.** The power goal is 82.0 mW on the sign-off workload, against 81.14 mW on the ECO layout.
 The grid is the released one, with met5 straps fed at both ends on the west and east core edges; the
-feed points come from the layout (``make compact-power-sources``). The shorter straps lower the drop
-against the released layouts.
+feed points come from the layout (``make compact-power-sources``). The same currents flow through 47 and
+48 straps per rail instead of 55 and 56, so the drop is a little higher than on the released layouts
+(0.33% against 0.31% on the ECO layout), far inside the 3% limit.

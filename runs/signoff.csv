@@ -59,3 +59,23 @@ spx-fast,setup_slack_ns,0.13369
 spx-fast,synth_cells,43110
 spx-fast,timed_endpoints,25320
 spx-fast,wire_length_um,2.42043e+06
+spx_compact,bench_cycles,26467
+spx_compact,bench_cycles_per_sample,4
+spx_compact,bench_cycles_per_spectrum,4096
+spx_compact,bench_lms_update_cycles,2
+spx_compact,bench_residual_latency_max_cycles,6
+spx_compact,bench_residual_latency_min_cycles,6
+spx_compact,cell_area_um2,414559
+spx_compact,core_area_um2,3.3995e+06
+spx_compact,die_area_um2,3.48322e+06
+spx_compact,excepted_endpoints,12
+spx_compact,exceptions,6
+spx_compact,hold_slack_ns,0.083872
+spx_compact,max_delays_ns,12.82
+spx_compact,period_ns,12.82
+spx_compact,power_mw,82.238
+spx_compact,residual_latency_spread,0
+spx_compact,setup_slack_ns,0.270101
+spx_compact,synth_cells,37571
+spx_compact,timed_endpoints,25320
+spx_compact,wire_length_um,2.41297e+06

@@ -138,6 +138,6 @@ needs = ["$build/6_final.def", "$frozen_build/6_final.def"]
 [[fault]]
 name = "compact_power_feed_moved"
 build = "python3 tests/faults/edit_text.py signoff/compact_power.toml '[\"met5\", 10.620' '[\"met5\", 12.620'"
-command = "python3 scripts/power_sources.py --check $build/6_final.def met5 signoff/compact_power.toml"
+command = "python3 scripts/power_sources.py --check $build/6_final.def met5 signoff/compact_power.toml --target compact-power-sources"
 says = "differs from the feed points"
 needs = ["$build/6_final.def"]
