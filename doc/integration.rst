@@ -3,8 +3,9 @@ Burford-SPX hand-off notes
 
 ``spx`` is handed to the SoC as one flat hard macro with its own power grid up to met5, two clocks, two
 resets and eight scan chains. Its ports and registers are given in *Burford-SPX interface*, and its
-clocking and floorplan in *Burford-SPX plan*. Three routed layouts are handed over, each with its own
-sign-off configuration: two of the 78 MHz grade and one of the 100 MHz grade.
+clocking and floorplan in *Burford-SPX plan*. Four routed layouts are handed over, each with its own
+sign-off configuration: two of the 78 MHz grade in the released outline, one of the 100 MHz grade in the
+same outline, and the compact derivative of the 78 MHz grade in a smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +26,25 @@ sign-off configuration: two of the 78 MHz grade and one of the 100 MHz grade.
      - ``make fast``
      - ``build/spx-fast/6_final.{odb,def,v,gds}``
      - ``signoff run signoff/spx.toml -D variant=fast`` (``spx-fast``)
+   * - Compact derivative, 78 MHz on the updated kit
+     - ``make compact``
+     - ``build/spx-compact/6_final.{odb,def,v,gds}``
+     - ``signoff run signoff/spx_compact.toml`` (``spx_compact``)
 
 Use the ECO layout for tape-out on the updated kit. It has the frozen layout's outline, pin shapes, pin
 order, macro placement and clock tree, and differs in standard cells and their wires only (run record
 *Kit-update ECO*). The fast layout is a fresh implementation of the same RTL on the updated kit, in the
 same die, with the same pin shapes, pin order and macro places, so it drops into the 78 MHz block's place
-(section Fast grade). ``make signoff`` rebuilds all three layouts from the RTL and signs all three off.
+(section Fast grade). The compact layout has its own die, 2,640.40 x 1,319.20 um, with the same pins
+on the same edges in the same order (section Compact derivative). ``make signoff`` rebuilds all four
+layouts from the RTL and signs all four off.
 
 Views
 -----
 
 ``make views`` writes the views of each layout under ``build/spx/views_out``,
-``build/spx-eco/views_out`` and ``build/spx-fast/views_out`` and reads them back. It needs the three
-sign-off runs of ``make signoff``, because the macro power comes from them. No view is committed.
+``build/spx-eco/views_out``, ``build/spx-fast/views_out`` and ``build/spx-compact/views_out`` and reads
+them back. It needs the four sign-off runs of ``make signoff``, because the macro power comes from them. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -615,3 +622,92 @@ the met5 straps as for the 78 MHz grade.
 - SRAM timing and power from typical-only views, with a 10% derate and the 6 mW allowance: estimates.
 - Scan as in the 78 MHz grade: eight chains, ``make scan-sim-fast`` shifts through every chain of the
   fast netlist.
+
+Compact derivative
+------------------
+
+The compact derivative is the 78 MHz block on the updated kit in a die a quarter smaller, for an SoC
+floorplan that cannot give the block 4.66 mm². It has the same ports, registers, clocks, budgets and
+behaviour at the pins, cycle for cycle, as the 78 MHz grade. Use
+it with the updated kit only. Its sign-off is ``spx_compact`` (run record *Compact derivative*).
+
+**Outline and pins.** The die is 2,640.40 x 1,319.20 um (3,483,216 um²) with the core at (10.12, 10.88) to
+(2,630.28, 1,308.32) um. Every pin is on the same edge, in the same order, on the same layer and with the
+same shape as in the released outline; only the positions follow the smaller die. The pin table with
+positions is written by ``make views`` (``build/spx-compact/views_out/spx.pins.csv``).
+
+.. list-table:: Pin groups of the compact layout
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - met3
+     - 58 stream inputs, centred on the west band
+     - 174.4 um
+   * - East
+     - met3
+     - 100 stream outputs and ready inputs, centred on the east side of the band
+     - 302.9 um
+   * - South
+     - met2
+     - 107 AXI4-Lite and ``irq`` pins, centred on the south-east quadrant
+     - 219.4 um
+   * - North
+     - met2
+     - 20 reset, test and scan pins in the north-west channel, x = 751.9 to 791.4 um
+     - 39.3 um
+   * - North
+     - met2
+     - ``core_clk`` and ``reg_clk`` in the channel of FFT pair 0, x = 1,319.1 and 1,321.4 um
+     -
+
+.. list-table:: Macro places of the compact layout (lower-left corner, um)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - ``u_delay_buffer.u_delay_ram0``
+     - (50.14, 846.96)
+     - R0
+   * - ``u_fft.u_fft_ram0_0``
+     - (810.06, 866.00)
+     - R0
+   * - ``u_fft.u_fft_ram0_1``
+     - (1,350.56, 866.00)
+     - R0
+   * - ``u_power.u_power_ram``
+     - (1,907.16, 846.96)
+     - R0
+   * - ``u_delay_buffer.u_delay_ram1``
+     - (50.14, 56.00)
+     - MX
+   * - ``u_fft.u_fft_ram1_0``
+     - (810.06, 56.00)
+     - MX
+   * - ``u_fft.u_fft_ram1_1``
+     - (1,350.56, 56.00)
+     - MX
+
+**Clocks and budgets.** As for the 78 MHz grade: ``core_clk`` at 12.82 ns, ``reg_clk`` at 25.64 ns divided
+by two from the same source, shift at 50 ns, and the port budgets counted from the mean clock arrival at
+the registers. The mean arrival at ss is 2.54 ns for ``core_clk`` and 2.48 ns for ``reg_clk`` (2.50 and
+2.44 ns on the ECO layout), with 0.31 ns of skew and 0.14 ns of port skew.
+
+**Power and IR.** On the sign-off workload at tt the block draws 82.2 mW, glitch power not counted, of
+which 6.0 mW is the clock network and 46.9 mW the macros (the sign-off's allowance of 6 mW each and their
+Liberty views). The static drop with 6 mW per macro is 0.33% of the supply (0.31% on the ECO layout).
+Feed the grid at the ends of its met5 straps on the west and east core edges: 47 straps of ``vccd1`` and
+48 of ``vssd1``, 1.6 um wide, each net every 27.2 um (``vccd1`` from y = 38.08 um, ``vssd1`` from
+y = 24.48 um), fed at x = 10.62 and 2,629.78 um. ``signoff/compact_power.toml`` lists every feed point.
+
+**Scan.** Eight chains as in the other layouts, ``make scan-sim-compact`` shifts through every chain of
+the compact netlist, and the scan enable window is given in section Scan enable timing.
+
+**What the SoC must assume.** The same as for the ECO layout, with the compact die and pin positions, and
+with the layout's open items: its power, insertion and skew miss the derivative's own targets of 82.0 mW,
+2.50 ns and 0.30 ns by 0.24 mW, 0.04 ns and 0.014 ns (run record *Compact derivative*).
+

@@ -838,8 +838,9 @@ routes from the north pins and into the FFT memories' side pins, so soft blockag
 cover the inside of each pair. The band then holds the filter, LMS, correlator and FFT engine, and the
 south-east quadrant the register interface, spur link and residual link.
 
-**Settings.** Port buffers are held beside their pins, so that every port net stays within 50 um, and the
-tree settings are the fast grade's (no drive-2 cells in the tree, the register tree never later than
+**Settings.** Port buffers are held beside their pins, so that every port net stays within 50 um. Cells
+are placed at a density of 0.70, which brings the filter's product stage to positive slack after
+placement and saves about 1.1 mW of wire switching against 0.60. The tree settings are the fast grade's (no drive-2 cells in the tree, the register tree never later than
 the core tree, early leaves delayed). Setup repair changes failing paths alone and keeps a smaller
 reserve than the 78 MHz grade's 0.30 ns, which was for the kit update that this layout already carries.
 The run record *Compact derivative* gives each decided run and the final figures.

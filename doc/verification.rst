@@ -163,6 +163,10 @@ eleven runs passed at every level, with the same figures as above (4.0 cycles pe
 spectrum, residual latency 6 and 6 cycles, LMS update 2 cycles), and the same coverage and mutant
 results, survivors included.
 
+The compact derivative runs the same bench at 12.82 ns (``design.json``) on the RTL and on its own
+synthesized and final netlists, from the updated kit. In its sign-off all eleven runs passed at every
+level with the figures above, and the same coverage and mutant results, survivors included.
+
 Mutants that survive
 --------------------
 
@@ -212,7 +216,9 @@ What is not tested
 - ``SEQ`` wrapping at 256 reports.
 - The LMS update latency of the case traffic. Only the testbench's own isolated observations are
   timed, and the case relies on its bit-exact residuals and coefficients instead.
-- Scan shift (``scan_en`` high). Test mode with the reset synchronizers bypassed is covered by the
-  ``lms`` run.
+- Scan shift (``scan_en`` high) in the testbench. Test mode with the reset synchronizers bypassed is
+  covered by the ``lms`` run, and ``make scan-sim`` shifts through every chain of each layout's netlist.
+- The switch of ``scan_en`` around a capture edge in simulation. Its timing on each routed layout is
+  measured instead (``make scan-enable``), and the hand-off notes give the window.
 - The delay buffer's unknown words after power-up are not modelled; the gate-level runs of the
   sign-off tool start from random and all-one states.

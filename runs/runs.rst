@@ -228,6 +228,45 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 22 / 22 / 111
      - 0
      - 45.56 / 45.60 / 46.04%
+   * - `Compact`_ run 1: derived outline, fast grade's settings, density 0.60
+     - bc2708b
+     - GDS; sign-off timing, clocks, power and IR
+     - +0.561
+     - 0
+     - +0.041 (ff)
+     - 2,242
+     - 0
+     - 60.68%
+   * - `Compact`_ runs 2 to 6 (density 0.70, taken; synthesis at 12.30 ns; density 0.80; setup margin
+       0.05 ns; early leaves from 0.10 ns), each from a copy of the settings with its one change in a
+       scratch folder (run 3 with ``SYNTH_PERIOD=12.30`` on the command line)
+     - 8514b43 (run 2)
+     - GDS (run 5 stopped at global route); sign-off timing, clocks and power
+     - +0.270 (run 2)
+     - 0
+     - +0.084 (ff)
+     - 5,187
+     - 0
+     - 60.58%
+   * - `Compact`_ full sign-off of run 2's layout, then ``--record`` with the figure checks and faults
+     - d824d25, 404453f
+     - full sign-off of ``spx_compact``
+     - +0.270
+     - 0
+     - +0.084 (ff)
+     - 5,187
+     - 0
+     - 60.58%
+   * - Release 1.4 run of all four layouts from a clean checkout, ``--release``, then ``make views`` and
+       ``make scan-enable``
+     - 404453f
+     - GDS, full sign-off of ``spx-base``, ``spx-eco``, ``spx-fast`` and ``spx_compact``, views
+     - +1.211 / +0.969 / +0.134 / +0.270
+     - 0
+     - +0.089 / +0.150 / +0.108 / +0.084 (ff)
+     - 22 / 22 / 111 / 5,187
+     - 0
+     - 45.56 / 45.60 / 46.04 / 60.58%
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
@@ -237,3 +276,4 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
 .. _Power recovery: power_recovery.rst
 .. _Speed grade: speed_grade.rst
 .. _Fast recovery: fast_recovery.rst
+.. _Compact: compact.rst
