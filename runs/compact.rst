@@ -17,6 +17,13 @@ views (85 of 85 checks, models within +9.7 / -6.4 ps of flat timing). ECO figure
 layout). Power is the sign-off's ``power_mw`` on the workload at tt with the SRAM allowance of 6 mW
 each, glitches not counted.
 
+.. image:: compact_layout.png
+   :width: 700
+   :alt: The routed compact layout of 8514b43 (the flow's picture step)
+
+The routed compact layout of 8514b43 (the flow's picture step): the frozen macro rows in the smaller die,
+with the logic in the central band and the south-east quadrant.
+
 .. list-table:: Targets
    :header-rows: 1
 

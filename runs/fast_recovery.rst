@@ -11,6 +11,13 @@ SIGNOFF_DEFS=--record``, figures in runs/signoff.csv). Power is the sign-off's `
 allowance of 6 mW each; activity comes from a run without cell delays, so glitches are not counted, and
 the SRAM figures are estimates from typical-only views.
 
+.. image:: fast_layout.png
+   :width: 700
+   :alt: The routed fast layout of 0918d8b (the flow's picture step)
+
+The routed fast layout of 0918d8b (the flow's picture step): the frozen macro rows and pins, with a
+denser central logic band than the 78 MHz layouts.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -626,4 +633,5 @@ What was not checked
   cells they were not taken up again.
 - The tree's depth from one placement to the next was not made predictable: placements that differ
   only in their netlist or density gave trees whose mean arrival differed by up to 0.3 ns, and the
-  record holds the one that was signed off.
+  record holds the one that was signed off. That layout meets the insertion, skew and port skew goals, and a
+  rebuilt layout is held to them by the sign-off.

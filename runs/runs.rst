@@ -210,7 +210,7 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - not run
      - 45.99%
    * - `Fast recovery`_, run 26, record run of the fast layout, then ``make views``
-     - 0918d8b
+     - 0918d8b (figures recorded in 2a8591d)
      - GDS, full sign-off in both modes, views
      - +0.134
      - 0
@@ -267,6 +267,76 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 22 / 22 / 111 / 5,187
      - 0
      - 45.56 / 45.60 / 46.04 / 60.58%
+
+Releases
+--------
+
+Each release was signed off by one release run: ``make signoff SIGNOFF_DEFS=--release`` from a clean
+checkout of the release commit with the specification's limits beside it, an empty build folder and
+an empty HOME, which rebuilds every layout from the RTL and passes only under the release bars (limits
+compared, figures within 2% of the record, every fault planted, those marked for release included),
+then ``make views``. The RTL is frozen at 903aa49 (``TAPS`` = 11), which added the clock gates that
+the power report asked for; releases 1.2 to 1.4 change no RTL. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 47 35
+
+   * - Release
+     - Commit
+     - What it changed
+     - Release run
+   * - 1.0
+     - 59e212e
+     - The frozen layout at 78 MHz on the installed kit and the ECO layout for the kit update; workload
+       power 99.40 mW (frozen) and 100.91 mW (ECO) (`Closure`_, `Kit-update ECO`_)
+     - About 65 minutes; ``SIGNOFF PASS spx-base`` (31 passed), ``spx-eco`` (32); views 36 of 36 each.
+       The checkout was first laid at 47eee93, whose run signed off the frozen layout and stopped on a
+       misplaced ECO scan target; 59e212e moves only that target, and make kept the frozen layout's
+       results, whose inputs were unchanged
+   * - 1.1
+     - 2101226
+     - Power recovery with clock gates in the RTL: 79.76 mW (frozen) and 81.14 mW (ECO), against goals
+       of 94.0 and 95.0 mW; setup at ss +1.211 / +0.969 ns (`Power recovery`_)
+     - 54 minutes; ``spx-base`` (31), ``spx-eco`` (32); views 63 of 63 each, both planted view faults
+       caught
+   * - 1.2
+     - 50c9b8d
+     - The 100 MHz fast grade on the updated kit in the frozen outline: setup +0.509 ns at ss,
+       100.29 mW, 46.91% utilisation, 3.02 ns insertion, 0.280 ns port skew (`Speed grade`_)
+     - 89 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32); views 85 of 85 each, both
+       planted view faults caught
+   * - 1.3
+     - b714880
+     - Power and area of the fast layout recovered with no RTL change: 100.29 to 94.39 mW, utilisation
+       46.91 to 46.04% (target 46% still missed), insertion 3.02 to 2.59 ns, port skew 0.280 to
+       0.096 ns (`Fast recovery`_)
+     - 85 minutes; the three layouts as in 1.2; views 85 of 85 each. A first run of ac5ea4d stopped on
+       the fast layout's pending row
+   * - 1.4
+     - 404453f
+     - The compact derivative ``spx_compact`` in a die of 2,640.40 x 1,319.20 um (3.483 mm², against
+       4.663 mm²) with the frozen macro plan and the frozen pins' edges, order, layers and shapes, at
+       60.58% utilisation (`Compact`_); the ``scan_en`` arrivals and steady window of all four layouts
+       (*Burford-SPX hand-off notes*, section Scan enable timing); the layout tool's own repair
+       option, trial commands and messages kept in ``tools/``. The three earlier layouts rebuild with
+       byte-equal netlists and DEFs
+     - 118 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32), ``spx_compact`` (32); views
+       85 of 85 each, both planted view faults caught; ``make scan-enable`` as recorded
+
+Release 1.4 closes the specification, the reference model, the RTL, the testbench, the four layouts
+and their full sign-off from one clean release run, the power recovery and its goals, the kit update
+and its exact list check, the ECO with its own checks (banned cells, macro placement, cell moves) and
+their planted faults, the fast grade with its own checks, goals and the recovery of release 1.3, the
+compact derivative in its 3.483 mm² outline with its own checks (floorplan with the 2:1 shape and a
+stretched-die fault, pins against the frozen layout with a planted layer change, banned cells, feed
+points, scan shift, cells by unit), its die area and port skew goals and its utilisation band, the scan
+enable figures of all four layouts with a measurement that fails on a bad input, the review rows C1 to
+C4, the layout tool's own options and messages kept in ``tools/``, the hand-off views of all four
+layouts with shift-mode models compared with flat timing at four port conditions, and the hand-off
+notes. The four-state reset check runs on the RTL, which every layout shares. What stays open is listed
+in the README, one line an item, with the record that holds the detail.
 
 .. _Sizing: sizing.rst
 .. _Trial placement: trial_placement.rst
