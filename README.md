@@ -52,8 +52,8 @@ commits after 404453f change documents only. Earlier releases: [Releases](runs/r
 
 ## Open items
 
-- Compact layout: power 82.24 mW (82.0), insertion 2.541 ns (2.50), skew 0.314 ns (0.30): [compact record](runs/compact.rst).
-- Fast layout: utilization 46.04% (46%): [fast recovery](runs/fast_recovery.rst).
+- Compact layout, targets missed: power 82.24 mW (82.0), insertion 2.541 ns (2.50), skew 0.314 ns (0.30): [compact record](runs/compact.rst).
+- Fast layout, target missed: utilization 46.04% (46%): [fast recovery](runs/fast_recovery.rst).
 - Fast layout: setup at ss +0.134 ns (+0.509 at release 1.2): [fast recovery](runs/fast_recovery.rst).
 - Fast layout: the tree's depth moves with the placement, by up to 0.3 ns: [fast recovery](runs/fast_recovery.rst).
 - The plan's RTL remedy for the product stage was built and not taken: [fast recovery](runs/fast_recovery.rst).
