@@ -167,9 +167,10 @@ Spur records
 ------------
 
 A spur report is sent once per accumulation period, when the last frame of the period has been
-accumulated. A report is one to eight records, strongest bin first, sent back to back as
-``spur_ready`` allows. When no bin lies above the threshold, the report is a single record with
-``COUNT`` = 0.
+accumulated. The first record of a report is presented 3,399 cycles after the edge that samples
+the last observation of the period's last frame. A report is one to eight records, strongest bin
+first, sent back to back as ``spur_ready`` allows. When no bin lies above the threshold, the report
+is a single record with ``COUNT`` = 0.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,8 @@ accumulated. A report is one to eight records, strongest bin first, sent back to
      - Zero
 
 The spur link holds one report. A report that completes while records of the previous report
-are still waiting to be accepted is dropped whole: ``REPORT_DROP_COUNT`` increments and
+are still waiting to be accepted is dropped whole, and so is one that completes at the edge where
+the last record of the previous report is accepted: ``REPORT_DROP_COUNT`` increments and
 ``IRQ_STATUS.REPORT_DROP`` is set. Its ``SEQ`` number is used up, so software sees the gap. A
 report that is queued sets ``IRQ_STATUS.REPORT``.
 
@@ -410,6 +412,8 @@ Outcomes where requests meet
      - The counter is cleared and then counts the event, so it reads 1.
    * - ``CORR_START`` while ``CORR_BUSY`` is set
      - Ignored.
+   * - Two ``LOAD_DELAY`` commands before one slot
+     - The later one applies, with the ``DELAY_VALUE`` taken when it was issued.
    * - Any command or core-side access while ``core_rst_n`` is asserted
      - Held off with ready low. It completes after the core leaves reset and then acts once.
    * - ``reg_rst_n`` or ``core_rst_n`` asserted alone
@@ -421,7 +425,8 @@ Outcomes where requests meet
      - The reference sample belongs to the next observation.
    * - ``res_tready`` low when a new residual reaches the output
      - The new residual is dropped and counted, see `Residual stream`_.
-   * - A report completes while the previous one is still on the spur link
+   * - A report completes while the previous one is still on the spur link, including at the edge
+       where the previous report's last record is accepted
      - The new report is dropped whole and counted, see `Spur records`_.
    * - Software writes ``CTRL``, ``LMS_MU``, ``ACC_FRAMES``, ``THRESHOLD`` or the correlator
        settings while samples flow

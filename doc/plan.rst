@@ -75,7 +75,7 @@ held in two 512x32 macros. Let W\ :sub:`n` be the number of reference samples ac
 reset at edges before the edge that accepts observation n. Position p holds the p-th accepted
 reference sample (counting from 0) modulo 1,024, and x(n - j) stands for position W\ :sub:`n` - 1 - j.
 A position p is *written* when 0 <= p < W\ :sub:`n`. A read of a position that is not written returns
-zero. The fill count is min(W, 1024).
+zero. The fill count of the slot of observation n is min(W\ :sub:`n`, 1024).
 
 This pairs the streams by arrival. A dropped or missing sample in either stream moves no later
 pairing, and a reference sample accepted at the same edge as an observation belongs to the next
@@ -161,7 +161,8 @@ Each slot then adds one sample to the current lag:
 where csgn(v) = sgn(Re v) + j sgn(Im v), and x(n - L) is read at position W\ :sub:`n` - 1 - L. Each
 product has parts in {-2, 0, 2}. After ``CORR_LENGTH`` + 1 samples the magnitude
 \|Re a\| + \|Im a\| is compared with the best so far, a strictly larger one replaces it (so ties keep
-the lower lag), and the sweep moves to the next lag with a cleared sum. After the last lag the block
+the lower lag), and the sweep moves to the next lag with a cleared sum. The first lag of a sweep
+sets the best so far. After the last lag the block
 writes D = best lag - floor(``TAPS``/2), clamped to [2, 1023 - ``TAPS``], and sets
 ``STATUS.CORR_CLAMPED`` when the clamp acted. The result is applied at the second slot after the last
 sample, ``CORR_DONE`` is raised, and ``CORR_BUSY`` clears. Software can then start another sweep.
