@@ -50,6 +50,7 @@ module spx #(
 
   // Resets
   logic core_rst_sync_n;
+  logic core_reset_reg_sync_n;
   logic reg_rst_sync_n;
 
   // Configuration
@@ -148,6 +149,14 @@ module spx #(
     .rst_n_out (core_rst_sync_n)
   );
 
+  // Copy the core reset into the register domain, so that core-side transfers stop as soon as it is asserted
+  spx_reset_sync u_core_reset_reg_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_reg_sync_n)
+  );
+
   spx_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
@@ -198,6 +207,7 @@ module spx #(
     .tgl_irq_clear      (tgl_irq_clear),
     .reg_in_reset       (reg_in_reset),
     .core_in_reset      (core_in_reset),
+    .core_reset_sync_n  (core_reset_reg_sync_n),
     .delay_current      (delay_current),
     .fill_count         (fill_count),
     .corr_busy          (corr_busy),

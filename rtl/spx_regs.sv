@@ -49,6 +49,7 @@ module spx_regs #(
 
   // Core status
   input  logic         core_in_reset,
+  input  logic         core_reset_sync_n,
   input  logic [9:0]   delay_current,
   input  logic [10:0]  fill_count,
   input  logic         corr_busy,
@@ -79,10 +80,18 @@ module spx_regs #(
   } axi_state_t;
 
   axi_state_t  state;
+  logic        core_held;
   logic        write_held;
   logic        read_held;
   logic        write_start;
   logic        read_start;
+  logic        write_core;
+  logic        read_core;
+  logic        write_stalled;
+  logic        read_stalled;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
   logic        write_now;
   logic        read_now;
   logic [9:0]  write_word;
@@ -95,8 +104,11 @@ module spx_regs #(
   logic [11:0][31:0] coef_start;
 
   // Hold off core-side addresses while the core is in reset
-  assign write_held = core_in_reset && s_axil_awaddr[11:8] != 4'd0;
-  assign read_held  = core_in_reset && s_axil_araddr[11:8] != 4'd0;
+  // The register-side copy of the core reset asserts with core_rst_n, and core_in_reset covers the core's own
+  // release, which can come a core edge after the copy's.
+  assign core_held  = !core_reset_sync_n || core_in_reset;
+  assign write_held = core_held && s_axil_awaddr[11:8] != 4'd0;
+  assign read_held  = core_held && s_axil_araddr[11:8] != 4'd0;
 
   // Serve a complete write first, else a read
   assign write_start = s_axil_awvalid && s_axil_wvalid && !write_held;
@@ -116,7 +128,9 @@ module spx_regs #(
           end
         end
         WRITE_ACCEPT: begin
-          state <= WRITE_RESPONSE;
+          if (!write_stalled) begin
+            state <= WRITE_RESPONSE;
+          end
         end
         WRITE_RESPONSE: begin
           if (s_axil_bready) begin
@@ -124,7 +138,9 @@ module spx_regs #(
           end
         end
         READ_ACCEPT: begin
-          state <= READ_RESPONSE;
+          if (!read_stalled) begin
+            state <= READ_RESPONSE;
+          end
         end
         READ_RESPONSE: begin
           if (s_axil_rready) begin
@@ -138,22 +154,43 @@ module spx_regs #(
     end
   end
 
+  // Note whether the accepted address is core-side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_core <= 1'b0;
+      read_core  <= 1'b0;
+    end else if (state == IDLE) begin
+      write_core <= s_axil_awaddr[11:8] != 4'd0;
+      read_core  <= s_axil_araddr[11:8] != 4'd0;
+    end
+  end
+
+  // Stall a core-side handshake while the core reset is asserted
+  // A core reset that falls after the start of a transfer must still stop its handshake, so the registered ready
+  // is masked at once by the synchroniser's asynchronous assertion, and the slave waits in the accept state.
+  assign write_stalled = write_core && !core_reset_sync_n;
+  assign read_stalled  = read_core && !core_reset_sync_n;
+
   // Drive the handshake outputs from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
+      awready_q     <= 1'b0;
+      wready_q      <= 1'b0;
+      arready_q     <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_awready <= state == IDLE && write_start;
-      s_axil_wready  <= state == IDLE && write_start;
-      s_axil_arready <= state == IDLE && read_start;
-      s_axil_bvalid  <= state == WRITE_ACCEPT || (s_axil_bvalid && !s_axil_bready);
-      s_axil_rvalid  <= state == READ_ACCEPT || (s_axil_rvalid && !s_axil_rready);
+      awready_q     <= (state == IDLE && write_start) || (state == WRITE_ACCEPT && write_stalled);
+      wready_q      <= (state == IDLE && write_start) || (state == WRITE_ACCEPT && write_stalled);
+      arready_q     <= (state == IDLE && read_start) || (state == READ_ACCEPT && read_stalled);
+      s_axil_bvalid <= (state == WRITE_ACCEPT && !write_stalled) || (s_axil_bvalid && !s_axil_bready);
+      s_axil_rvalid <= (state == READ_ACCEPT && !read_stalled) || (s_axil_rvalid && !s_axil_rready);
     end
   end
+
+  assign s_axil_awready = awready_q && !write_stalled;
+  assign s_axil_wready  = wready_q && !write_stalled;
+  assign s_axil_arready = arready_q && !read_stalled;
 
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
@@ -171,8 +208,8 @@ module spx_regs #(
   end
 
   // Decode the write at the handshake edge
-  assign write_now  = state == WRITE_ACCEPT;
-  assign read_now   = state == READ_ACCEPT;
+  assign write_now  = state == WRITE_ACCEPT && !write_stalled;
+  assign read_now   = state == READ_ACCEPT && !read_stalled;
   assign write_word = s_axil_awaddr[11:2];
   assign read_word  = s_axil_araddr[11:2];
   assign write_mask = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};

@@ -50,7 +50,7 @@ reason = "Flops are swapped for scan flops after the floorplan and stitched afte
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "Asynchronous reset from the SoC, released through a two-stage synchroniser on core_clk."
+reason = "Asynchronous reset from the SoC, released through a two-stage synchroniser on core_clk, and through another on reg_clk for the register side's hold-off of core-side transfers."
 
 [[crossing]]
 scheme = "reset"
