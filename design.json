@@ -66,7 +66,8 @@
    "+test=accumulate",
    "+test=irq",
    "+test=correlator",
-   "+test=registers"
+   "+test=registers",
+   "+test=reset_window"
   ]
  },
  "spec": "doc/plan.rst",
