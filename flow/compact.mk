@@ -32,6 +32,11 @@ compact-early:
 compact-equiv:
 	@$(COMPACT_MAKE) equiv
 
+# Delay from the core reset to the ready outputs
+.PHONY: compact-reset-hold-off
+compact-reset-hold-off:
+	@$(COMPACT_MAKE) reset-hold-off
+
 # Worst paths by class, and the worst routed paths
 compact-classes:
 	@$(COMPACT_MAKE) classes

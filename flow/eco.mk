@@ -39,6 +39,15 @@ $(ECO_BUILD)/reports/7_eco.%.summary.rpt: $(call hash,$(ECO_BUILD)/7_eco.odb con
 		$(call pnr_command,$(THREADS),$(ECO_BUILD)/logs/7_eco.$*.log,flow/scripts/timing.tcl) > /dev/null 2>&1,$(ECO_BUILD)/logs/7_eco.$*.log)
 	@grep "^flow: timing" $(ECO_BUILD)/logs/7_eco.$*.log
 
+# Delay from the core reset to the ready outputs of the ECO layout
+.PHONY: eco-reset-hold-off
+eco-reset-hold-off: $(ECO_BUILD)/reports/7_eco.reset_hold_off.rpt
+$(ECO_BUILD)/reports/7_eco.reset_hold_off.rpt: $(call hash,$(ECO_BUILD)/7_eco.odb constraints/func.sdc $(ECO_TCL) \
+	flow/scripts/reset_hold_off.tcl)
+	@$(call run_logged,$(ECO_ENV) FLOW_BUILD=$(ECO_BUILD) FLOW_STAGE=7_eco \
+		$(call pnr_command,$(THREADS),$(ECO_BUILD)/logs/7_eco.reset_hold_off.log,flow/scripts/reset_hold_off.tcl) > /dev/null 2>&1,$(ECO_BUILD)/logs/7_eco.reset_hold_off.log)
+	@grep "^flow: reset hold-off" $(ECO_BUILD)/logs/7_eco.reset_hold_off.log
+
 # GDS of the ECO layout, merged with the updated technology
 eco-gds: $(ECO_BUILD)/7_eco.gds
 $(ECO_BUILD)/7_eco.gds: $(call hash,$(ECO_BUILD)/7_eco.def flow/scripts/gds.py) $(VIEW_FILES) $(KIT_FILES)

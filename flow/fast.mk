@@ -21,6 +21,11 @@ fast-early:
 fast-equiv:
 	@$(FAST_MAKE) equiv
 
+# Delay from the core reset to the ready outputs
+.PHONY: fast-reset-hold-off
+fast-reset-hold-off:
+	@$(FAST_MAKE) reset-hold-off
+
 # Worst paths by class, and the worst routed paths
 fast-classes:
 	@$(FAST_MAKE) classes

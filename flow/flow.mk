@@ -118,7 +118,7 @@ run_logged = $(1) || { tail -n 30 $(2); echo "flow: failed, see $(2)"; exit 1; }
 
 .DELETE_ON_ERROR:
 .PHONY: check-floorplan-final power-sources-check
-.PHONY: FORCE synth floorplan place clock route final timing gds signoff early equiv check-floorplan check-floorplan-fault image taps power-sources flow-ci
+.PHONY: FORCE synth floorplan place clock route final timing gds signoff early equiv check-floorplan check-floorplan-fault image taps power-sources flow-ci reset-hold-off
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -187,6 +187,15 @@ $(BUILD)/reports/6_final.%.summary.rpt: $(call hash,$(BUILD)/6_final.odb constra
 		FLOW_CORNER=$(word 2,$(subst ., ,$*)) FLOW_MODE_SDC=constraints/$(word 1,$(subst ., ,$*)).sdc \
 		$(call pnr_command,$(THREADS),$(BUILD)/logs/6_final.$*.log,flow/scripts/timing.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.$*.log)
 	@grep "^flow: timing" $(BUILD)/logs/6_final.$*.log
+
+# Delay from the core reset to the ready outputs, which the sign-off's timing does not follow
+reset-hold-off: $(BUILD)/reports/6_final.reset_hold_off.rpt
+$(BUILD)/reports/6_final.reset_hold_off.rpt: $(call hash,$(BUILD)/6_final.odb constraints/func.sdc $(FLOW_TCL) \
+	flow/scripts/reset_hold_off.tcl)
+	@mkdir -p $(BUILD)/reports
+	@$(call run_logged,$(FLOW_ENV) FLOW_STAGE=6_final \
+		$(call pnr_command,$(THREADS),$(BUILD)/logs/6_final.reset_hold_off.log,flow/scripts/reset_hold_off.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.reset_hold_off.log)
+	@grep "^flow: reset hold-off" $(BUILD)/logs/6_final.reset_hold_off.log
 
 # GDS merged from the final DEF and the cells' own layouts
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
