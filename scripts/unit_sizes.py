@@ -20,7 +20,7 @@ GROUPS = [
     ("LMS and correlator", 4000, ["u_lms", "u_correlator"]),
     ("Power, accumulation and peak search", 5000, ["u_power", "u_peak"]),
     ("Interfaces and registers", 3000, ["u_input", "u_residual_out", "u_spur_out", "u_regs"]),
-    ("Control", 5000, ["u_control", "u_core_reset_sync", "u_reg_reset_sync"]),
+    ("Control", 5000, ["u_control", "u_core_reset_sync", "u_reg_reset_sync", "u_core_reset_reg_sync"]),
 ]
 MARGIN = 25.0
 
@@ -116,6 +116,19 @@ def rtl_instances(path):
     return {instance: module for module, instance in found}
 
 
+def rtl_port_units(path, instances):
+    # Name the one unit that each top-level signal is connected to, where there is one
+    text = Path(path).read_text()
+    connected = defaultdict(set)
+    for instance in instances:
+        block = re.search(rf"\b{instance}\s*\((.*?)\n\s*\);", text, re.S)
+        if not block:
+            fail(f"{path}: no port list for {instance}")
+        for signal in re.findall(r"\.\w+\s*\(\s*(\w+)\s*\)", block.group(1)):
+            connected[signal].add(instance)
+    return {signal: next(iter(units)) for signal, units in connected.items() if len(units) == 1}
+
+
 def is_logic(kind):
     return not (count_cells.SKIPPED.match(kind) or kind.startswith("sky130_sram"))
 
@@ -187,7 +200,7 @@ def cone(order, links, label, anonymous):
     return reached
 
 
-def assign_units(cells, units):
+def assign_units(cells, units, port_units):
     driver, sinks = build_graph(cells)
     forward, backward = neighbours(cells, driver, sinks)
 
@@ -209,7 +222,8 @@ def assign_units(cells, units):
     fanin = cone(order, backward, unit_label, anonymous)
 
     # Logic is counted with the unit whose registers it feeds. Logic feeding
-    # several units goes with the one unit that it reads, if there is one.
+    # several units goes with the one unit that it reads, if there is one, and
+    # logic that feeds only an output port goes with the unit that drives the port in the RTL.
     method = Counter(name=sum(1 for index, cell in enumerate(cells)
                               if index not in anonymous and is_logic(cell[0])))
     for index in anonymous:
@@ -222,11 +236,22 @@ def assign_units(cells, units):
             owner[index], way = next(iter(reads)), "fan-in"
         elif len(feeds & reads) == 1:
             owner[index], way = next(iter(feeds & reads)), "fan-out and fan-in"
+        elif not feeds and len(port_units_of(cells[index], port_units)) == 1:
+            owner[index], way = next(iter(port_units_of(cells[index], port_units))), "output port"
         else:
             fail(f"cell {cells[index][1]} ({cells[index][0]}) feeds {sorted(feeds) or 'nothing'} "
                  f"and reads {sorted(reads) or 'nothing'}, so it has no unit")
         method[way] += 1
     return owner, method, (order, forward, anonymous)
+
+
+def port_units_of(cell, port_units):
+    # Units that the RTL connects to the nets this cell drives
+    found = set()
+    for pin, nets in cell[2].items():
+        if pin in OUTPUT_PINS:
+            found |= {port_units[base_name(net)] for net in nets if base_name(net) in port_units}
+    return found
 
 
 def register_breakdown(cells, owner, unit, graph):
@@ -280,7 +305,7 @@ def main():
 
     # assign every logic cell to a unit
     cells = read_netlist(args.netlist)
-    owner, method, graph = assign_units(cells, instances)
+    owner, method, graph = assign_units(cells, instances, rtl_port_units(args.rtl, instances))
     print(f"{len(cells)} cells, {sum(1 for kind, _, _ in cells if is_logic(kind))} logic cells")
     print(f"logic cells assigned by {', '.join(f'{way} {count}' for way, count in method.items())}")
 
@@ -322,9 +347,9 @@ def main():
                        f"{difference(measured_total, estimate_total):+.1f}%"])
 
     print()
-    print(f"{'Instance':<20}{'Module':<20}{'Group':<38}{'Logic cells':>12}{'Flops':>8}")
+    print(f"{'Instance':<24}{'Module':<20}{'Group':<38}{'Logic cells':>12}{'Flops':>8}")
     for row in instance_rows:
-        print(f"{row[0].strip('`'):<20}{row[1].strip('`'):<20}{row[2]:<38}{row[3]:>12}{row[4]:>8}")
+        print(f"{row[0].strip('`'):<24}{row[1].strip('`'):<20}{row[2]:<38}{row[3]:>12}{row[4]:>8}")
     print()
     print(f"{'Group':<38}{'Estimate':>10}{'Measured':>10}{'Difference':>12}")
     for row in group_rows:
