@@ -101,8 +101,16 @@ foreach inst [[block] getInsts] {
 dict for {change count} $counts { log_step "eco: $count x $change" }
 
 # Legalise the grown and new cells only
-# Every other cell is locked for the legaliser and set back to placed afterwards.
+# Every other cell is locked for the legaliser and set back to placed afterwards. Port buffers that the
+# frozen flow fixed beside their pins may grow as well, so they are freed here and fixed again at the end.
 global_connect
+set port_buffers {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM}} {
+    lappend port_buffers $inst
+    if {[dict exists $touched [$inst getName]]} { $inst setPlacementStatus PLACED }
+  }
+}
 set locked {}
 foreach inst [[block] getInsts] {
   if {[dict exists $touched [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -245,6 +253,9 @@ log_step "eco: $summary"
 if {$largest > $eco_move_bound} {
   error [format "%s moved %.3f um, above the bound of %.3f um (%s)" $name $largest $eco_move_bound $moves_report]
 }
+
+# Fix the port buffers again
+foreach inst $port_buffers { $inst setPlacementStatus LOCKED }
 
 # Stop on a banned cell left anywhere
 set left {}

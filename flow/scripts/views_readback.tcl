@@ -118,10 +118,12 @@ proc record_port_timing {corner condition search} {
       }
     }
 
+    # Every endpoint of a port is searched, because paths under one exception form a single group whose
+    # worst path can end on the other clock: core_rst_n reaches synchronizers on both.
     foreach port $inputs {
       foreach {delay kind} {max setup min hold} {
         set worst ""
-        foreach end [find_timing_paths -from $port -path_delay $delay {*}$search -group_path_count 1 \
+        foreach end [find_timing_paths -from $port -path_delay $delay {*}$search -group_path_count 100000 \
           -endpoint_path_count 1] {
           if {![within_clock $end $clock]} continue
           set slack [get_property $end slack]

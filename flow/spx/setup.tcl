@@ -88,11 +88,11 @@ set scan_reset_ports {core_rst_n reg_rst_n}
 # Placement
 set place_density 0.50
 set max_fanout 24
-# Where the ports are held, every port buffer sits beside its pin and a port net that reaches farther
-# stops the flow. test_mode is constant in every mode, so it has no timing to model, and it is left to
-# repair, which buffers its net for slew. The 78 MHz grade keeps its frozen placement, in which three port nets reach 290 to
-# 330 um into the core.
-set hold_port_buffers 0
+# Every port buffer sits beside its pin and a port net that reaches farther stops the flow, so that the
+# hand-off models' delay tables hold at every port. Left to repair, the placement of the hold-off fix ran
+# scan_in[2] 650 um into the core, and its model missed flat timing by 18 ps. test_mode is constant in
+# every mode, so it has no timing to model, and it is left to repair, which buffers its net for slew.
+set hold_port_buffers 1
 set port_net_limit 50.0
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set static_ports {test_mode}
