@@ -268,16 +268,49 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 0
      - 45.56 / 45.60 / 46.04 / 60.58%
 
+   * - `Reset hold-off`_: first layouts of the fixed RTL; sign-off slack only for fast and compact
+     - 962bd46
+     - GDS; sign-off slack (fast, compact)
+     - +0.165 (fast) / +0.107 (compact)
+     - 0
+     - +0.033 / +0.103 (ff)
+     - 165 / 1,236
+     - not run
+     - see record
+   * - `Reset hold-off`_: record runs of the frozen and ECO layouts, replaced when the 78 MHz grade
+       took held port buffers (views of the frozen layout failed on ``scan_in[2]``)
+     - 5137370
+     - GDS, full sign-off of ``spx-base`` and ``spx-eco``
+     - +1.411 (frozen)
+     - 0
+     - +0.116 (frozen, ff)
+     - 46
+     - 0
+     - 45.59%
+   * - `Reset hold-off`_: record runs of the four layouts, then ``make views``, ``make scan-enable``
+       and ``make reset-hold-off``
+     - 15f2dcb
+     - GDS, full sign-off of ``spx-base``, ``spx-eco``, ``spx-fast`` and ``spx_compact``, views
+     - +1.329 / +1.168 / +0.165 / +0.107
+     - 0
+     - +0.121 / +0.138 / +0.033 / +0.103 (ff)
+     - 46 / 46 / 165 / 1,236
+     - 0
+     - 45.55 / 45.59 / 46.03 / 60.65%
+
 Releases
 --------
 
-Each release was signed off by one release run: ``make signoff SIGNOFF_DEFS=--release`` from a clean
-checkout of the release commit with the specification's limits beside it, an empty build folder and
+Releases 1.0 to 1.4 were each signed off by one release run: ``make signoff SIGNOFF_DEFS=--release``
+from a clean checkout of the release commit with the specification's limits beside it, an empty build folder and
 an empty HOME, which rebuilds every layout from the RTL and passes only under the release bars (limits
 compared, figures within 2% of the record, every fault planted, those marked for release included),
-then ``make views``. The RTL is frozen at 903aa49 (``TAPS`` = 11), which added the clock gates that
+then ``make views``. The RTL was frozen at 903aa49 (``TAPS`` = 11), which added the clock gates that
 the power report asked for; releases 1.2 to 1.4 change no RTL. A later RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+a report, a review or a failing test, written in its commit. Release 1.5 changes the RTL at 962bd46,
+because a core-side transfer was accepted and lost during a core reset (the ``reset_window`` run fails
+on the earlier RTL), and is signed off so far by the record runs of its four layouts at 15f2dcb. Its
+release run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +357,12 @@ a report, a review or a failing test, written in its commit.
        byte-equal netlists and DEFs
      - 118 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32), ``spx_compact`` (32); views
        85 of 85 each, both planted view faults caught; ``make scan-enable`` as recorded
+   * - 1.5
+     - 15f2dcb
+     - Core-side transfers held off from the assertion of ``core_rst_n`` (RTL of 962bd46), the 78 MHz
+       grade's port buffers held at their pins, all four layouts rebuilt (`Reset hold-off`_)
+     - Not made. Record runs: ``spx-base`` (30 passed), ``spx-eco`` (31), ``spx-fast`` (31),
+       ``spx_compact`` (31 passed); views 85 of 85 each
 
 Release 1.4 closes the specification, the reference model, the RTL, the testbench, the four layouts
 and their full sign-off from one clean release run, the power recovery and its goals, the kit update
@@ -347,3 +386,4 @@ in the README, one line an item, with the record that holds the detail.
 .. _Speed grade: speed_grade.rst
 .. _Fast recovery: fast_recovery.rst
 .. _Compact: compact.rst
+.. _Reset hold-off: reset_hold_off.rst
