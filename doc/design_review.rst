@@ -61,9 +61,11 @@ break a requirement in normal use. Moderate rows break one at a corner of the op
      - With ``core_rst_n`` held, an AXI4-Lite write of the correlator start completes with OKAY and
        is lost.
      - Serious
-     - Transfers to core-side addresses are held off, ready low, while the core is in reset.
-       Register-file addresses stay accessible.
-     - ``core_reset`` run, core-side access stalled through the reset and completed after it, register-file access during it
+     - Transfers to core-side addresses are held off, ready low, while the core is in reset. A
+       synchronizer on ``reg_clk`` takes ``core_rst_n`` and masks the ready outputs from the
+       assertion on, also for a transfer that has already started. Register-file addresses stay
+       accessible.
+     - ``core_reset`` run, core-side access stalled through the reset and completed after it, register-file access during it; ``reset_window`` run, ``core_rst_n`` falling at every nanosecond from two core periods before the slave samples a command write, an ``IRQ_STATUS`` clear and a core-side read to past the response, no ready high while it is asserted and each command acting once after the release
    * - R8
      - After a core reset the write pointer restarts but the macros keep old words, or unknown ones
        after power-up. With D = 300 the filter, LMS and correlator use stale or unknown samples, and
@@ -371,7 +373,7 @@ sign-off timing at ss on the current fast layout (run record *Speed grade*).
      - Minor
      - The outline stays the 78 MHz block's. Release 1.2 reported the utilisation and stopped only
        outside 40 to 60%; since the recovery of release 1.3 the fast floorplan check holds 46.05%
-       (46.04% reached, the 46% target open; plan, section Speed grade).
+       (46.03% reached in release 1.5, the 46% target open; plan, section Speed grade).
      - ``make fast-check-floorplan``; sign-off ``placement`` figures
    * - B5
      - The products stage went from -0.03 ns placed to +0.68 ns at sign-off, and the plan put the gain

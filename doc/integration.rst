@@ -201,7 +201,7 @@ each of the four conditions.
 The ``shift`` models differ from flat timing by the same amounts on the same ports. Apart from the
 resets, which the shift constraints hold constant, their tables equal the functional ones.
 
-.. list-table:: Figures read from the functional models at a top level (0.1 ns input transition, 20 fF load, release 1.1)
+.. list-table:: Figures read from the functional models at a top level, over the four port conditions (release 1.5)
    :header-rows: 1
 
    * - Corner
@@ -210,22 +210,22 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - Largest setup needed (``s_axil_araddr``), frozen / ECO
      - Largest hold needed, frozen / ECO
    * - ss_100C_1v60
-     - 3.19 to 5.95 ns
-     - 3.20 to 6.36 ns
-     - 6.67 / 6.93 ns
-     - 1.66 / 1.60 ns
+     - 3.18 to 6.83 ns
+     - 3.33 to 6.79 ns
+     - 6.89 / 6.69 ns
+     - 1.78 / 1.76 ns
    * - tt_025C_1v80
-     - 1.71 to 3.15 ns
-     - 1.73 to 3.36 ns
-     - 3.18 / 3.30 ns
-     - 0.94 / 0.89 ns
+     - 1.68 to 3.66 ns
+     - 1.76 to 3.61 ns
+     - 3.27 / 3.20 ns
+     - 0.99 / 1.00 ns
    * - ff_n40C_1v95
-     - 1.13 to 2.04 ns
-     - 1.15 to 2.17 ns
-     - 1.77 / 1.83 ns
-     - 0.65 / 0.63 ns
+     - 1.09 to 2.35 ns
+     - 1.15 to 2.30 ns
+     - 1.79 / 1.83 ns
+     - 0.71 / 0.70 ns
 
-.. list-table:: Scan figures read from the shift models at a top level (release 1.1)
+.. list-table:: Scan figures read from the shift models at a top level, over the four port conditions (release 1.5)
    :header-rows: 1
 
    * - Corner
@@ -234,22 +234,22 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - Largest ``scan_in`` setup, frozen / ECO
      - Largest ``scan_in`` hold, frozen / ECO
    * - ss_100C_1v60
-     - 3.79 to 5.95 ns
-     - 3.96 to 6.36 ns
-     - 0.89 / 1.04 ns
-     - 1.12 / 1.19 ns
+     - 3.96 to 6.83 ns
+     - 4.13 to 6.79 ns
+     - 1.51 / 1.52 ns
+     - 0.72 / 0.88 ns
    * - tt_025C_1v80
-     - 2.03 to 3.15 ns
-     - 2.11 to 3.36 ns
-     - 0.41 / 0.50 ns
-     - 0.66 / 0.70 ns
+     - 2.11 to 3.66 ns
+     - 2.21 to 3.61 ns
+     - 0.70 / 0.70 ns
+     - 0.44 / 0.51 ns
    * - ff_n40C_1v95
-     - 1.35 to 2.04 ns
-     - 1.39 to 2.17 ns
-     - 0.21 / 0.25 ns
-     - 0.47 / 0.49 ns
+     - 1.39 to 2.35 ns
+     - 1.44 to 2.30 ns
+     - 0.39 / 0.37 ns
+     - 0.30 / 0.33 ns
 
-.. list-table:: Figures read from the fast grade's models, over the four port conditions (record run of 0918d8b)
+.. list-table:: Figures read from the fast grade's models, over the four port conditions (release 1.5)
    :header-rows: 1
 
    * - Corner
@@ -259,34 +259,32 @@ resets, which the shift constraints hold constant, their tables equal the functi
      - ``scan_out`` clock-to-output, shift
      - Largest ``scan_in`` setup / hold, shift
    * - ss_100C_1v60
-     - 3.72 to 6.97 ns
-     - 5.55 ns (``s_axil_araddr[11]``)
-     - 1.75 ns (``s_axil_arvalid``)
-     - 4.41 to 6.97 ns
-     - 1.94 / 0.72 ns
+     - 3.24 to 6.51 ns
+     - 5.73 ns (``s_axil_araddr[5]``)
+     - 1.76 ns (``ref_q[11]``)
+     - 3.81 to 6.51 ns
+     - 0.75 / 0.78 ns
    * - tt_025C_1v80
-     - 1.97 to 3.69 ns
-     - 2.59 ns (``s_axil_araddr[11]``)
-     - 1.01 ns (``s_axil_arvalid``)
-     - 2.35 to 3.69 ns
-     - 0.95 / 0.45 ns
+     - 1.74 to 3.45 ns
+     - 2.77 ns (``s_axil_araddr[5]``)
+     - 1.00 ns (``ref_q[11]``)
+     - 2.02 to 3.45 ns
+     - 0.36 / 0.45 ns
    * - ff_n40C_1v95
-     - 1.30 to 2.34 ns
-     - 1.49 ns (``s_axil_araddr[9]``)
-     - 0.70 ns (``s_axil_arvalid``)
-     - 1.55 to 2.34 ns
-     - 0.59 / 0.32 ns
+     - 1.15 to 2.22 ns
+     - 1.55 ns (``s_axil_araddr[5]``)
+     - 0.69 ns (``ref_q[11]``)
+     - 1.33 to 2.22 ns
+     - 0.24 / 0.32 ns
 
 Setup and hold move by at most 0.08 ns over the four conditions and are given at their largest;
 clock-to-output runs from its least at 0.05 ns and 5 fF to its most at 0.5 ns and 50 fF.
 
 The figures include the block's clock tree, because the clocks propagate from the ports. At 20 MHz the
 shift figures leave more than 40 ns of the 50 ns period, so hold at ``scan_in`` is what your scan routing
-must watch. The fast grade's figures follow its tree (2.59 ns of insertion at ss, against 3.02 ns in
-release 1.2 and 2.40 ns in the 78 MHz grade): they are met by a top whose launching registers are
-clocked as late as the block's own, as the port budgets assume. Against release 1.2 the fast models ask
-up to 0.62 ns more setup and 0.42 ns less hold at the AXI4-Lite inputs, since the register tree now
-arrives 0.46 ns earlier.
+must watch. The fast grade's figures follow its tree (2.45 ns of insertion at ss, against 2.59 ns in
+the 78 MHz grade): they are met by a top whose launching registers are clocked as late as the block's
+own, as the port budgets assume.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,18 +329,18 @@ both clock ports run at 20 MHz from the tester.
 The two clock pins enter on met2 at the middle of the north edge, between the two north FFT memories.
 Inside the block, ``reg_clk`` is delayed to the ``core_clk`` register mean at ss.
 
-.. list-table:: Mean clock latency from the port to the registers (sign-off, release 1.1)
+.. list-table:: Mean clock latency from the port to the registers (sign-off, release 1.5)
    :header-rows: 1
 
    * - Layout
      - ``core_clk`` ss / tt / ff
      - ``reg_clk`` ss / tt / ff
    * - Frozen
-     - 2.40 / 1.33 / 0.90 ns
-     - 2.33 / 1.28 / 0.86 ns
+     - 2.54 / 1.41 / 0.95 ns
+     - 2.59 / 1.42 / 0.94 ns
    * - ECO
-     - 2.50 / 1.38 / 0.93 ns
-     - 2.44 / 1.33 / 0.89 ns
+     - 2.66 / 1.48 / 0.99 ns
+     - 2.67 / 1.46 / 0.98 ns
 
 Resets
 ------
@@ -351,6 +349,15 @@ Resets
 the block through a two-stage synchronizer in its own domain, so you may release them asynchronously.
 The constraints bound each reset net to 12.82 ns from its port to the first synchronizer stage. Hold
 ``test_mode`` low in operation. When ``test_mode`` is high the reset ports drive the flops directly.
+
+``core_rst_n`` also masks the ready outputs of a core-side AXI4-Lite transfer through the
+asynchronous clear of a synchronizer on ``reg_clk``. Sign-off timing does not follow clear arcs, so
+``make reset-hold-off`` (and ``eco-``, ``fast-``, ``compact-reset-hold-off``) reports this path at ss.
+The ready outputs fall at most 7.47 ns after ``core_rst_n`` falls at ss in the ECO layout (frozen
+7.24 ns, fast 6.93 ns, compact 5.97 ns, layouts of release 1.5). Add your own output budget
+of the ready ports (10.3 ns in the block's constraints). A reset that falls later than the sum before
+a ``reg_clk`` edge has no defined outcome for a handshake at that edge, because the master and the
+block may then see different ready levels.
 
 Pins
 ----
@@ -389,10 +396,10 @@ Power
 The block's supplies are ``vccd1`` and ``vssd1``. Its grid has met1 rails, met4 vertical straps and met5
 horizontal straps. Feed it at the ends of the met5 straps on the west and east core edges, which is where
 the block's IR analysis places its sources (``signoff/power.toml``, made by ``make power-sources``). The
-static drop at the workload's power is 0.303% (frozen) and 0.311% (ECO) of the supply, against a limit of
+static drop at the workload's power is 0.300% (frozen) and 0.309% (ECO) of the supply, against a limit of
 3%. Your grid's own drop adds to it, so share the SoC's limit between the two levels.
 
-On the sign-off workload at tt the block draws 79.8 mW (frozen) and 81.1 mW (ECO), glitch power not
+On the sign-off workload at tt the block draws 79.7 mW (frozen) and 81.0 mW (ECO), glitch power not
 counted. The sign-off's goals hold these at 94.0 and 95.0 mW. Of this, 5.5 and 5.7 mW are the clock
 network. 65 clock gates stop registers and SRAM ports in the cycles that don't load or select them, so
 the figure depends on the traffic: the workload streams samples at the full rate and runs the transform
@@ -407,7 +414,7 @@ allowance of 6 mW for each macro, so the block is counted at 46.9 mW of macro po
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 494 ``reg_clk`` flops and
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 498 ``reg_clk`` flops and
 chains 1 to 7 the ``core_clk`` flops, 716 or 717 each. In shift, hold ``test_mode`` and ``scan_en`` high
 and both resets released. ``scan_en`` opens every clock gate of the block, the SRAM port gates
 included. ``make scan-sim`` and ``make
@@ -432,7 +439,7 @@ ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC. Every delay carri
 uncertainty of 0.38 ns for setup and 0.05 ns for hold. The measurement covers every SE and TE pin and
 fails unless it reaches exactly as many as the netlist holds.
 
-.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable-base``, ``-eco`` and ``-fast`` at commit 86962c3, ``-compact`` at commit d824d25)
+.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable`` on the layouts of commit 15f2dcb)
    :header-rows: 1
 
    * - Layout
@@ -442,35 +449,35 @@ fails unless it reaches exactly as many as the netlist holds.
      - Earliest arrival at ff
      - Its clock arrival and hold
    * - Frozen
-     - 5,509 / 65
-     - 3.428 ns at ``u_correlator.magnitude_delay[7]$_DFFE_PP_/SCE``
-     - 2.272 ns, 0.455 ns
-     - 0.517 ns at ``u_fft.write_data[1][8]$_DFFE_PP_/SCE``
-     - 0.909 ns, -0.134 ns
+     - 5,513 / 65
+     - 3.877 ns at ``u_fft.u_fft_ram1_0.u_read_gate.u_cell/SCE``
+     - 2.033 ns, 0.379 ns
+     - 0.532 ns at ``u_regs.g_coef_start[6].g_built.u_start_gate.u_cell/SCE``
+     - 0.758 ns, -0.045 ns
    * - ECO
-     - 5,509 / 65
-     - 3.607 ns at ``u_correlator.magnitude_delay[7]$_DFFE_PP_/SCE``
-     - 2.368 ns, 0.462 ns
-     - 0.540 ns at ``u_fft.write_data[0][12]$_DFFE_PP_/SCE``
-     - 0.939 ns, -0.134 ns
+     - 5,513 / 65
+     - 4.067 ns at ``u_fft.u_fft_ram1_0.u_read_gate.u_cell/SCE``
+     - 2.155 ns, 0.406 ns
+     - 0.529 ns at ``u_regs.g_coef_start[6].g_built.u_start_gate.u_cell/SCE``
+     - 0.786 ns, -0.042 ns
    * - Fast
-     - 5,509 / 79
-     - 5.579 ns at ``u_correlator.sum_im[6]$_DFFE_PP_/SCE``
-     - 2.453 ns, 0.727 ns
-     - 0.554 ns at ``u_input.obs_data[1]$_DFF_P_/SCE``
-     - 0.982 ns, -0.068 ns
+     - 5,513 / 79
+     - 5.792 ns at ``u_fft.u_fft_ram1_0.u_read_gate.u_cell/SCE``
+     - 2.146 ns, 0.375 ns
+     - 0.521 ns at ``u_fft.product_rr[7]$_DFF_P_/SCE``
+     - 0.948 ns, -0.068 ns
    * - Compact
-     - 5,509 / 79
-     - 5.155 ns at ``u_lms.step_im[1][7]$_DFF_P_/SCE``
-     - 2.476 ns, 0.440 ns
-     - 0.526 ns at ``u_regs.coef_start[53]$_SDFFE_PP0P_/SCE``
-     - 0.951 ns, -0.063 ns
+     - 5,513 / 79
+     - 4.643 ns at ``u_power.power_new[20]$_DFFE_PP_/SCE``
+     - 2.545 ns, 0.457 ns
+     - 0.409 ns at ``u_fft.operand_a_5[4]$_DFF_P_/SCE``
+     - 1.008 ns, -0.050 ns
 
 At each pin, ``scan_en`` must settle (late arrival + setup + uncertainty - early clock arrival) before a
 clock edge at ss, and must not change until (late clock arrival + hold + uncertainty - early arrival)
 after it at ff. The window below is the worst of these over every SE and TE pin, which is not always where
 the extreme arrivals are. Because a clock gate's clock arrives about 1 ns ahead of the registers behind
-it, a clock gate sets the settling time on every layout.
+it, a clock gate sets the settling time on the frozen, ECO and fast layouts.
 
 .. list-table:: Steady window of ``scan_en`` around each ``core_clk`` and ``reg_clk`` edge at 20 MHz
    :header-rows: 1
@@ -481,32 +488,32 @@ it, a clock gate sets the settling time on every layout.
      - Steady after the edge, ss
      - Free in the 50 ns cycle
    * - Frozen
-     - 2.673 ns (``u_fir.g_bank[1].g_part[1].u_word_gate.u_cell/SCE``)
-     - 0.422 ns (``u_lms.coef_im[6][9]$_SDFF_PP0_/SCE``)
-     - 0.965 ns
-     - 46.36 ns
+     - 2.603 ns (``u_fft.u_fft_ram1_0.u_read_gate.u_cell/SCE``)
+     - 0.412 ns (``u_regs.coef_start[346]$_SDFFE_PP0P_/SCE``)
+     - 0.950 ns
+     - 46.45 ns
    * - ECO
-     - 2.759 ns (``u_fir.g_bank[1].g_part[1].u_word_gate.u_cell/SCE``)
-     - 0.426 ns (``u_lms.coef_im[6][9]$_SDFF_PP0_/SCE``)
-     - 0.992 ns
-     - 46.25 ns
+     - 2.697 ns (``u_fft.u_fft_ram1_0.u_read_gate.u_cell/SCE``)
+     - 0.473 ns (``u_regs.coef_start[346]$_SDFFE_PP0P_/SCE``)
+     - 1.096 ns
+     - 46.21 ns
    * - Fast
-     - 4.927 ns (``u_lms.u_step_gate.u_cell/SCE``)
-     - 0.447 ns (``u_input.obs_data[16]$_DFF_P_/SCE``)
-     - 0.923 ns
-     - 44.15 ns
+     - 4.878 ns (``u_fir.g_bank[0].g_part[1].u_word_gate.u_cell/SCE``)
+     - 0.433 ns (``u_lms.coef_im[0][0]$_SDFF_PP0_/SCE``)
+     - 0.945 ns
+     - 44.18 ns
    * - Compact
-     - 3.609 ns (``u_residual_out.u_east_gate.u_cell/SCE``)
-     - 0.412 ns (``u_regs.coef_start[53]$_SDFFE_PP0P_/SCE``)
-     - 1.016 ns
-     - 45.38 ns
+     - 2.954 ns (``u_fir.product[7][18]$_DFF_P_/SCE``)
+     - 0.599 ns (``u_fft.operand_a_4[4]$_DFF_P_/SCE``)
+     - 1.404 ns
+     - 45.64 ns
 
 Note that the hold side is wider at ss than at ff. Every delay is more than twice as long at ss, and so is
 the time by which the clock arrives after the earliest ``scan_en``. The last column therefore counts the
-ss hold side. On every layout ``scan_en`` may change from 1.1 ns after a clock edge until 5.0 ns before the
-next one, which leaves 43.9 ns of each 50 ns cycle. Each layout writes ``scan_enable.txt`` and a
-table of every pin (``scan_enable.csv``) to its ``reports`` folder, and each corner's session takes 19 to
-24 s.
+ss hold side. On every layout ``scan_en`` may change from 1.5 ns after a clock edge until 4.9 ns before the
+next one, which leaves 43.6 ns of each 50 ns cycle. Each layout writes ``scan_enable.txt`` and a
+table of every pin (``scan_enable.csv``) to its ``reports`` folder, and each corner's session takes 17 to
+27 s.
 
 The compact layout is measured from its own sign-off's parasitics (``build/signoff/compact``) in the same way. ``make scan-enable-bad`` gives the measurement the frozen layout with a slow-corner SPEF that lacks
 the ``scan_en`` net, and passes only if the measurement fails because that net has no parasitics.
@@ -550,12 +557,13 @@ off the list and an allowed cell added to it.
 What the ECO changed
 --------------------
 
-Every banned cell of the release 1.1 frozen layout, 2,408 in all, took an allowed cell: inv_1 became
-inv_2 in place, buf_1, clkbuf_1 and clkinv_1 their drive-2 cells (antenna loads clkbuf_2), and the two
-xnor3_1 cells an xor2_1 and an xnor2_1. Hold was repaired to 0.1 ns at ff with 137 buffers, 4,757 nets
-were rerouted and the rows were filled again. No cell moved more than 8.2 um from its frozen place, and
-the ECO stage stops above 15 um. The clock tree held no banned cell and is unchanged, and its skew rose
-from 0.27 to 0.29 ns (run record *Kit-update ECO*, section Release 1.1).
+Every banned cell of the release 1.5 frozen layout, 2,502 in all, took an allowed cell: inv_1 became
+inv_2 in place, buf_1, clkbuf_1 and clkinv_1 their drive-2 cells (antenna loads clkbuf_2), the two
+xnor3_1 cells an xor2_1 and an xnor2_1, and the xor3_1 cell two xor2_1. Hold was repaired to 0.1 ns at
+ff with 89 buffers, 4,877 nets were rerouted and the rows were filled again. No cell moved more than
+5.94 um from its frozen place (a port buffer that grew), and the ECO stage stops above 15 um. The clock
+tree held no banned cell and is unchanged, and its skew rose from 0.38 to 0.41 ns (run record *Reset
+hold-off*).
 
 Fast grade
 ----------
@@ -568,11 +576,12 @@ records *Speed grade* and *Fast grade power and area recovery*).
 **Clocks.** Drive ``core_clk`` at 100 MHz (10.00 ns) and ``reg_clk`` at 50 MHz (20.00 ns), divided by two
 from the core clock's source, and scan shift at 20 MHz as before. The block times every path between the
 two clocks as a single-cycle path of 10 ns, with no common clock path inside the block, so keep the two
-clock pins within 0.1 ns of each other: the worst setup slack between the clocks is 0.62 ns at ss and the
-worst hold slack of the block is 0.11 ns at ff. The reset ports keep a bound of 10 ns to the first
+clock pins as closely aligned as your tree allows: the worst setup slack between the clocks is 0.38 ns at
+ss (register file to correlator, in ``build/spx-fast/reports/6_final.classes.signoff.txt`` on the sign-off's parasitics), and the worst hold
+slack of the block is 0.03 ns at ff, on the west input ``ref_q[11]``. The reset ports keep a bound of 10 ns to the first
 synchronizer stage.
 
-.. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, record run of 0918d8b)
+.. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, release 1.5)
    :header-rows: 1
 
    * - Clock
@@ -580,13 +589,13 @@ synchronizer stage.
      - tt
      - ff
    * - ``core_clk``
-     - 2.59 ns
-     - 1.43 ns
-     - 0.96 ns
+     - 2.45 ns
+     - 1.36 ns
+     - 0.91 ns
    * - ``reg_clk``
-     - 2.52 ns
-     - 1.38 ns
-     - 0.92 ns
+     - 2.34 ns
+     - 1.27 ns
+     - 0.85 ns
 
 **Budgets.** The budgets outside the block are those of the 78 MHz grade as absolute times, counted from
 the mean clock arrival at the block's registers: west inputs arrive 5.8 ns after the clock, the east
@@ -600,8 +609,8 @@ west inputs, 3.6 ns for the east ports and 9.7 ns for the register interface. Th
 coefficients in use after 2 cycles, and one spectrum every 4,096 cycles (40.96 us). Every residual,
 spectrum and report is bit-exact with the 78 MHz grade's.
 
-**Power.** On the sign-off workload at tt and 100 MHz the block draws 94.4 mW, glitch power not
-counted, of which 7.3 mW is the clock network and 48.2 mW the macros (6.2 mW from their Liberty views
+**Power.** On the sign-off workload at tt and 100 MHz the block draws 93.8 mW, glitch power not
+counted, of which 7.1 mW is the clock network and 48.2 mW the macros (6.2 mW from their Liberty views
 and the sign-off's allowance of 6 mW each). At 100 MHz a macro draws about 7.7 mW, which puts the block
 at about 106 mW. The sign-off holds this grade to 95.0 mW on the workload (release 1.2: 100.3 mW).
 
@@ -617,7 +626,7 @@ the met5 straps as for the 78 MHz grade.
 - The two clocks from one source, aligned within 0.1 ns at the pins, at 100 and 50 MHz.
 - Launching and capturing registers clocked as late as the block's own (the latencies above), as the
   port budgets and the models' hold figures assume.
-- The models' hold figures up to 1.75 ns at ss on the AXI4-Lite inputs, and your own clock uncertainty
+- The models' hold figures up to 1.76 ns at ss (on ``ref_q[11]``), and your own clock uncertainty
   on top of the models.
 - SRAM timing and power from typical-only views, with a 10% derate and the 6 mW allowance: estimates.
 - Scan as in the 78 MHz grade: eight chains, ``make scan-sim-fast`` shifts through every chain of the
@@ -694,11 +703,11 @@ positions is written by ``make views`` (``build/spx-compact/views_out/spx.pins.c
 
 **Clocks and budgets.** As for the 78 MHz grade: ``core_clk`` at 12.82 ns, ``reg_clk`` at 25.64 ns divided
 by two from the same source, shift at 50 ns, and the port budgets counted from the mean clock arrival at
-the registers. The mean arrival at ss is 2.54 ns for ``core_clk`` and 2.48 ns for ``reg_clk`` (2.50 and
-2.44 ns on the ECO layout), with 0.31 ns of skew and 0.14 ns of port skew.
+the registers. The mean arrival at ss is 2.64 ns for ``core_clk`` and 2.51 ns for ``reg_clk`` (2.66 and
+2.67 ns on the ECO layout), with 0.34 ns of skew and 0.13 ns of port skew.
 
-**Power and IR.** On the sign-off workload at tt the block draws 82.2 mW, glitch power not counted, of
-which 6.0 mW is the clock network and 46.9 mW the macros (the sign-off's allowance of 6 mW each and their
+**Power and IR.** On the sign-off workload at tt the block draws 81.9 mW, glitch power not counted, of
+which 5.6 mW is the clock network and 46.9 mW the macros (the sign-off's allowance of 6 mW each and their
 Liberty views). The static drop with 6 mW per macro is 0.33% of the supply (0.31% on the ECO layout).
 Feed the grid at the ends of its met5 straps on the west and east core edges: 47 straps of ``vccd1`` and
 48 of ``vssd1``, 1.6 um wide, each net every 27.2 um (``vccd1`` from y = 38.08 um, ``vssd1`` from
@@ -708,6 +717,7 @@ y = 24.48 um), fed at x = 10.62 and 2,629.78 um. ``signoff/compact_power.toml`` 
 the compact netlist, and the scan enable window is given in section Scan enable timing.
 
 **What the SoC must assume.** The same as for the ECO layout, with the compact die and pin positions, and
-with the layout's open items: its power, insertion and skew miss the derivative's own targets of 82.0 mW,
-2.50 ns and 0.30 ns by 0.24 mW, 0.04 ns and 0.014 ns (run record *Compact derivative*).
+with the layout's open items: its insertion and skew miss the derivative's own targets of 2.50 ns and
+0.30 ns by 0.14 ns and 0.042 ns, while its power, 81.9 mW, meets the target of 82.0 mW (run record *Reset
+hold-off*).
 

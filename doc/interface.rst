@@ -222,6 +222,8 @@ The register file (offsets below 0x100) lives on ``reg_clk`` and stays accessibl
 is in reset. The core-side registers (offsets from 0x100) hold core commands, core status,
 counters and coefficient readback. While the core is in reset, a transfer to a core-side address
 is held off with its ready outputs low, and it completes normally once the core has left reset.
+``core_rst_n`` stops a core-side transfer at once, so ``awready`` and ``wready`` (``arready`` for a
+read) can fall again before the handshake when the reset is asserted after they have risen.
 
 .. list-table:: Register file
    :header-rows: 1
@@ -459,7 +461,8 @@ Each domain has its own reset, and a reset of one domain alone leaves the other 
 While ``core_rst_n`` is asserted, the input streams are ignored, ``res_tvalid`` and
 ``spur_valid`` are low, the drop counters, the sticky causes and the spectrum path are cleared, D
 returns to 2, the coefficients to zero and the fill count to zero. Core-side AXI4-Lite transfers
-are held off, and the register file stays accessible. The delay buffer keeps stale words after a
+are held off from the assertion on, including one whose ready outputs are already high, and the
+register file stays accessible. The delay buffer keeps stale words after a
 core reset and unknown ones after power-up. Positions not written since the reset read as zero.
 
 While ``reg_rst_n`` is asserted, every AXI4-Lite ready and valid output is low, ``irq`` is low, and

@@ -58,6 +58,14 @@ domain's synchronized reset as a synchronous reset, so its reset value appears o
 the crossing stays a timed path. Each domain passes its synchronized in-reset level to the other as
 a timed signal.
 
+The register side holds off core-side transfers while the core is in reset. A third two-stage
+synchronizer, on ``reg_clk``, takes ``core_rst_n``, so its output falls with the reset and rises two
+``reg_clk`` edges after the release, by when the core's own in-reset level has fallen. A transfer
+starts only while both levels show the core out of reset. The ready flops of a core-side transfer
+are masked by the synchronizer's output, so a reset asserted after a transfer has started stops its
+handshake at once, and the slave waits in its accept state until the core has left reset. No command
+toggle or read can therefore complete while ``core_rst_n`` is asserted.
+
 A reset of one domain must not create a command. The core's copy of each command toggle has no
 reset and follows the toggle at every edge, and the pulse is suppressed while either in-reset level
 is high. A toggle that a register reset returns to zero, or a copy that would otherwise restart

@@ -77,8 +77,15 @@ Runs
      - Reset values, read-only and unlisted bits, byte strobes, ignored address bits, unmapped
        addresses, a write and read of one register in the same cycle, ``LOAD_DELAY`` clamping and
        counter saturation
+   * - ``reset_window``
+     - ``core_rst_n`` falling at every nanosecond from two core periods before the slave first samples
+       a core-side transfer to past its response, and once well before and well after, for a
+       ``CORR_START``, a ``LOAD_DELAY``, an ``IRQ_STATUS`` clear and a read of ``DELAY``. Checks that
+       no ready output is high at a ``reg_clk`` edge while the reset is asserted, that the transfer
+       completes with OKAY after the release, and that the command then acts exactly once. Has no
+       case folder and judges no residuals
 
-The sign-off tool runs all eleven on the RTL (its ``bench`` check), measures line and branch
+The sign-off tool runs all twelve on the RTL (its ``bench`` check), measures line and branch
 coverage over them (``coverage``), and draws mutants (``mutants``). ``scripts/bench_taps.sh`` builds
 copies of the RTL at ``TAPS`` = 6 and 12, the ends of the allowed range, and runs ``lms`` and
 ``workload`` on each against cases generated for that size. It was seen to fail when the cases were
@@ -132,7 +139,8 @@ whose coefficient load was delayed by seven register stages, where it measured 9
 Results
 -------
 
-Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
+Measured on the design at ``TAPS`` = 11 by the sign-off's function checks, in the frozen layout's record
+run of release 1.5 (commit 15f2dcb):
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +148,7 @@ Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
    * - Figure
      - Value
    * - Runs passing on the RTL
-     - 11 of 11
+     - 12 of 12
    * - Cycles per sample, workload
      - 4.0
    * - Cycles per spectrum, workload
@@ -150,21 +158,21 @@ Measured on the design at ``TAPS`` = 11, by ``make signoff-function``:
    * - LMS update latency, ``lms``
      - 2 cycles
    * - Line and branch coverage
-     - 98.7% and 98.5% (release 1.1)
+     - 98.8% and 98.6%
    * - Mutants caught
-     - 28 of 30 over all modules (one more proved equal), 19 of 20 in control logic, release 1.1
+     - 28 of 30 over all modules (one more set aside by rule), 18 of 20 in control logic
    * - ``TAPS`` = 6 and 12, ``lms`` and ``workload``
      - pass
 
 The 100 MHz grade uses the same RTL, testbench and cases. Its sign-off runs the bench with the core
 clock at 10 ns and the register clock at 20 ns (``design_fast.json``), on the RTL and, from three random
 starts and from all ones, on its synthesized and final netlists. In the fast grade's record run all
-eleven runs passed at every level, with the same figures as above (4.0 cycles per sample, 4,096 per
+twelve runs passed at every level, with the same figures as above (4.0 cycles per sample, 4,096 per
 spectrum, residual latency 6 and 6 cycles, LMS update 2 cycles), and the same coverage and mutant
 results, survivors included.
 
 The compact derivative runs the same bench at 12.82 ns (``design.json``) on the RTL and on its own
-synthesized and final netlists, from the updated kit. In its sign-off all eleven runs passed at every
+synthesized and final netlists, from the updated kit. In its record run all twelve runs passed at every
 level with the figures above, and the same coverage and mutant results, survivors included.
 
 Mutants that survive
@@ -195,9 +203,18 @@ them equal within its time limit.
      - The extra reads land in the wrapper's read-data register in cycles where the power pass takes the
        other macro's data (``bin_select``, ``engine_pair``), and the next wanted read of that macro
        overwrites them first. The port gate then opens more often, which changes power only.
+   * - ``spx_regs``: ``!write_stalled`` stuck at 1 in ``write_now`` (control set)
+     - A core-side write that waits through a core reset then flips its command toggle at every
+       ``reg_clk`` edge of the wait. Every flip before the core's in-reset level falls is absorbed.
+       The flip at the edge where the register-side synchronizer releases gives one extra pulse, one
+       ``reg_clk`` cycle before the handshake's, in a core fresh from reset. A second
+       ``CORR_START`` finds the sweep busy, a ``LOAD_DELAY`` loads the same D and meets no written
+       sample before the second one, since the fill count has just restarted, and a second clear
+       finds nothing that the first left. No stimulus at the ports sees the extra pulse.
 
-The survivor of release 1.1 is not in ``tb/pending``, because the ``mutants`` check passes (93% of the
-draw against 85%) and the sign-off rejects a pending row under which nothing fails. The port gates'
+The survivors are not in ``tb/pending``, because the ``mutants`` check passes (93% of the draw against
+85%, 90% of the control draw against 70%) and the sign-off rejects a pending row under which nothing
+fails. The port gates'
 test enables and selects drew one more mutant in release 1.1, the read select of ``u_fft_ram1_0``
 stuck at 1 at the macro's ``csb1``. The sign-off set it aside by rule, because it changes only a
 RAM's idle pins, and with the port gate in front of the clock it is equal to the design.
@@ -222,3 +239,8 @@ What is not tested
   measured instead (``make scan-enable``), and the hand-off notes give the window.
 - The delay buffer's unknown words after power-up are not modelled; the gate-level runs of the
   sign-off tool start from random and all-one states.
+- The delay from ``core_rst_n`` to the masked ready outputs. The ``reset_window`` run and the
+  gate-level runs have no cell delays, and sign-off timing does not follow clear arcs.
+  ``make reset-hold-off`` reports the routed path instead, and the hand-off notes give the bound.
+- A core-side command that the slave took before ``core_rst_n`` fell is held only to acting at most
+  once, because the interface does not say whether a reset that follows the handshake keeps it.
