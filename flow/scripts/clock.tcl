@@ -3,6 +3,7 @@
 set block_dir $env(FLOW_BLOCK_DIR)
 source $env(FLOW_LIB_DIR)/common.tcl
 source $env(FLOW_LIB_DIR)/scan.tcl
+source $env(FLOW_LIB_DIR)/clock_tree.tcl
 source $block_dir/setup.tcl
 load_stage 3_place
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -3,6 +3,7 @@
 set block_dir $env(FLOW_BLOCK_DIR)
 source $env(FLOW_LIB_DIR)/common.tcl
 source $env(FLOW_LIB_DIR)/scan.tcl
+source $env(FLOW_LIB_DIR)/clock_tree.tcl
 source $block_dir/setup.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -20,6 +21,11 @@ report_stage 5_0_grt
 # Repair timing on the global routes
 log_step "timing repair on global routes"
 global_route -start_incremental
+if {![info exists clock_gate_limit]} { set clock_gate_limit 0.0 }
+if {$clock_gate_limit > 0.0} {
+  balance_clock_gates $scan_core_clock $clock_gate_limit slow $clock_gate_radius
+  estimate_parasitics -global_routing
+}
 if {$early_leaf_limit > 0.0} {
   set early [delay_early_leaves $scan_core_clock $early_leaf_limit slow]
   if {[llength $early]} {

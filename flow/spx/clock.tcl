@@ -31,6 +31,18 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Straighten the core tree's trunk and size its root
+# The tree builder places the first branch cells near the centroid of their loads, which can send a
+# branch past the port and back. A grade may move the trunk cells below the root (clock_trunk_depth
+# levels) into their loads' bounding boxes and size the root for the earliest mean arrival. Sizing the
+# trunk cells as well gave an earlier mean but a register tree a whole delay buffer early.
+if {![info exists clock_trunk_depth]} { set clock_trunk_depth 0 }
+if {$clock_trunk_depth > 0} {
+  straighten_clock_trunk $scan_core_clock $clock_tree_cells $clock_trunk_depth
+  estimate_parasitics -placement
+  size_clock_trunk $scan_core_clock $clock_tree_cells 0 0.02
+}
+
 # Delay the register tree to the core tree
 # Both clocks come edge-aligned from one source outside the block, and the register tree is shallower.
 # Clock buffers go in at the reg_clk port until the mean arrivals at the slow corner meet within half a

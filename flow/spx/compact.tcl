@@ -42,3 +42,14 @@ set clock_tree_left_out {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkbuf_2 sky
   sky130_fd_sc_hd__buf_2}
 set clock_balance_early 1
 set early_leaf_limit 0.15
+
+# The trunk's first two levels are moved into their loads' bounding boxes and the root is sized, since
+# the builder's first branch stood 475 um east of the port and the west half of the trunk ran past it
+# and back.
+set clock_trunk_depth 2
+
+# On global routes, a clock gate that drives its registers directly and whose registers arrive more
+# than 0.12 ns from the mean is moved to a tree net within 150 um that brings them nearer it. The read
+# data registers of one memory had arrived 0.21 ns after the mean at sign-off.
+set clock_gate_limit 0.12
+set clock_gate_radius 150.0
