@@ -575,11 +575,12 @@ records *Speed grade* and *Fast grade power and area recovery*).
 
 **Clocks.** Drive ``core_clk`` at 100 MHz (10.00 ns) and ``reg_clk`` at 50 MHz (20.00 ns), divided by two
 from the core clock's source, and scan shift at 20 MHz as before. The block times every path between the
-two clocks as a single-cycle path of 10 ns, with no common clock path inside the block, so keep the two
-clock pins as closely aligned as your tree allows: the worst setup slack between the clocks is 0.38 ns at
-ss (register file to correlator, in ``build/spx-fast/reports/6_final.classes.signoff.txt`` on the sign-off's parasitics), and the worst hold
-slack of the block is 0.03 ns at ff, on the west input ``ref_q[11]``. The reset ports keep a bound of 10 ns to the first
-synchronizer stage.
+two clocks as a single-cycle path of 10 ns, with no common clock path inside the block, so the two clock
+pins must be aligned within 0.16 ns. That is what the sign-off's slacks between the clocks allow: 0.38 ns
+of setup at ss (register file to correlator) and 0.17 ns of hold at ff (register file to the core's
+interrupt-clear toggles), so ``reg_clk`` may arrive at most 0.16 ns before or after ``core_clk``. The
+worst hold slack of the block as a whole is 0.03 ns at ff, on the west input ``ref_q[11]``. The reset
+ports keep a bound of 10 ns to the first synchronizer stage.
 
 .. list-table:: Mean clock latency from the port to the registers, fast grade (sign-off, release 1.5)
    :header-rows: 1
@@ -623,7 +624,8 @@ the met5 straps as for the 78 MHz grade.
 
 - The updated kit, with its raised met1 to met4 capacitance and its banned cells; the fast layout holds
   none of them.
-- The two clocks from one source, aligned within 0.1 ns at the pins, at 100 and 50 MHz.
+- The two clocks from one source, at 100 and 50 MHz, aligned at the pins within the 0.16 ns given under
+  Clocks.
 - Launching and capturing registers clocked as late as the block's own (the latencies above), as the
   port budgets and the models' hold figures assume.
 - The models' hold figures up to 1.76 ns at ss (on ``ref_q[11]``), and your own clock uncertainty

@@ -773,7 +773,7 @@ Compact derivative
 
 The compact derivative is the 78 MHz block in an outline about a quarter smaller, for SoC floorplans
 that cannot give the block 4.66 mm². It is the level ``spx_compact`` (top module ``spx``), built in
-``build/spx-compact`` by ``make compact`` from the same RTL (freeze 903aa49, ``TAPS`` = 11), with the same
+``build/spx-compact`` by ``make compact`` from the same RTL as the 78 MHz grade (``TAPS`` = 11), with the same
 pins and the same behaviour at the pins, cycle for cycle. Like the fast grade, it is a fresh
 implementation on the updated kit: the banned cells are kept out from synthesis on, and met1 to met4
 carry the raised capacitance in every step. Clocks, modes, uncertainty, derates and port budgets are
