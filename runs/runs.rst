@@ -297,6 +297,36 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 46 / 46 / 165 / 1,236
      - 0
      - 45.55 / 45.59 / 46.03 / 60.65%
+   * - `Compact clock tree`_: tree builder options, gate reassignment and trunk placements on the
+       compact placement, judged on placement estimates after the tree; none taken
+     - 15f2dcb, analysis session outside the repository
+     - clock tree
+     - see record
+     -
+     -
+     - 1,236
+     -
+     -
+   * - `Compact clock tree`_: trunk cells sized for the mean, and gate moves judged by trial; dropped
+     - 3a73438 with those two edits, not committed
+     - GDS, sign-off clocks (and slack)
+     - +0.022 (flow)
+     - 0
+     - +0.071 (flow, fast corner)
+     - 1,236
+     - 0
+     - 60.6%
+   * - `Compact clock tree`_: trunk straightened, root sized, small gates moved; record run of the
+       compact layout, then ``make compact-checks``, ``views-compact``, ``scan-enable-compact`` and
+       ``compact-reset-hold-off``
+     - 8eb7333 (flow of 3a73438)
+     - GDS, full sign-off of ``spx_compact``, views
+     - +0.271
+     - 0
+     - +0.087 (ff)
+     - 1,236
+     - 0
+     - 60.61%
 
 Releases
 --------
@@ -387,3 +417,4 @@ in the README, one line an item, with the record that holds the detail.
 .. _Fast recovery: fast_recovery.rst
 .. _Compact: compact.rst
 .. _Reset hold-off: reset_hold_off.rst
+.. _Compact clock tree: compact_clock.rst
