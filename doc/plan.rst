@@ -850,9 +850,14 @@ south-east quadrant the register interface, spur link and residual link.
 **Settings.** Port buffers are held beside their pins, so that every port net stays within 50 um. Cells
 are placed at a density of 0.70, which brings the filter's product stage to positive slack after
 placement and saves about 1.1 mW of wire switching against 0.60. The tree settings are the fast grade's (no drive-2 cells in the tree, the register tree never later than
-the core tree, early leaves delayed). Setup repair changes failing paths alone and keeps a smaller
-reserve than the 78 MHz grade's 0.30 ns, which was for the kit update that this layout already carries.
-The run record *Compact derivative* gives each decided run and the final figures.
+the core tree, early leaves delayed). After the tree, the two trunk levels below the root are moved into
+their loads' bounding boxes and the root is sized for the earliest mean arrival, because the builder
+can place the first branch far from the clock pins and send half the trunk back past them. On global
+routes, a clock gate that drives its registers directly and whose registers arrive more than 0.12 ns
+from the mean is moved to another net of the tree ahead of every gate. Setup repair changes failing
+paths alone and keeps a smaller reserve than the 78 MHz grade's 0.30 ns, which was for the kit update
+that this layout already carries. The run records *Compact derivative* and *Compact clock tree* give
+each decided run and the final figures.
 
 **Power and IR.** The power goal is 82.0 mW on the sign-off workload, against 81.14 mW on the ECO layout.
 The grid is the released one, with met5 straps fed at both ends on the west and east core edges; the
