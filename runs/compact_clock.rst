@@ -152,7 +152,9 @@ Before and after
 ``SIGNOFF PASS spx_compact`` (31 passed), and ``make compact-checks``, ``make views-compact`` (85 of 85),
 ``make scan-enable-compact`` and ``make compact-reset-hold-off`` passed on the new layout. The frozen and
 fast layouts were built again by the new scripts, which leave them untouched, and their DEFs are
-byte-equal to those of 15f2dcb; the ECO layout's input did not change.
+byte-equal to those of 15f2dcb; the ECO layout's input did not change. The release run of 5732ee6 then
+rebuilt all four layouts from a clean checkout with the same DEFs and passed every level
+(``spx_compact``: 32 passed, goals and record included).
 
 Misses
 ------

@@ -192,4 +192,6 @@ Not done
 
 - No release run from a clean checkout was made of release 1.5. Every layout was signed off by its
   record run in the working checkout, and CI (``.ci/run``) passed on a clean clone of the landing commit.
+  Release 1.6, which keeps the frozen, ECO and fast layouts byte for byte, has one (run record
+  *Compact clock tree*).
 - The asynchronous assertion path is reported, not signed off (above).

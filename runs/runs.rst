@@ -327,11 +327,20 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 1,236
      - 0
      - 60.61%
+   * - Release 1.6 run of all four layouts from a clean checkout, ``--release``, then ``make views``
+     - 5732ee6
+     - GDS, full sign-off of ``spx-base``, ``spx-eco``, ``spx-fast`` and ``spx_compact``, views
+     - +1.329 / +1.168 / +0.165 / +0.271
+     - 0
+     - +0.121 / +0.138 / +0.033 / +0.087 (ff)
+     - 46 / 46 / 165 / 1,236
+     - 0
+     - 45.55 / 45.59 / 46.03 / 60.61%
 
 Releases
 --------
 
-Releases 1.0 to 1.4 were each signed off by one release run: ``make signoff SIGNOFF_DEFS=--release``
+Releases 1.0 to 1.4 and 1.6 were each signed off by one release run: ``make signoff SIGNOFF_DEFS=--release``
 from a clean checkout of the release commit with the specification's limits beside it, an empty build folder and
 an empty HOME, which rebuilds every layout from the RTL and passes only under the release bars (limits
 compared, figures within 2% of the record, every fault planted, those marked for release included),
@@ -339,8 +348,8 @@ then ``make views``. The RTL was frozen at 903aa49 (``TAPS`` = 11), which added 
 the power report asked for; releases 1.2 to 1.4 change no RTL. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit. Release 1.5 changes the RTL at 962bd46,
 because a core-side transfer was accepted and lost during a core reset (the ``reset_window`` run fails
-on the earlier RTL), and is signed off so far by the record runs of its four layouts at 15f2dcb. Its
-release run has not been made.
+on the earlier RTL), and was signed off by the record runs of its four layouts at 15f2dcb only.
+Release 1.6 keeps those frozen, ECO and fast layouts byte for byte and rebuilds the compact layout.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +402,13 @@ release run has not been made.
        grade's port buffers held at their pins, all four layouts rebuilt (`Reset hold-off`_)
      - Not made. Record runs: ``spx-base`` (30 passed), ``spx-eco`` (31), ``spx-fast`` (31),
        ``spx_compact`` (31 passed); views 85 of 85 each
+   * - 1.6
+     - 5732ee6
+     - The compact layout's clock trunk straightened and its outlying small clock gates moved: insertion
+       2.643 to 2.611 ns and skew 0.342 to 0.298 ns at ss, both held as goals; the other three layouts
+       as in release 1.5 (`Compact clock tree`_)
+     - 130 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32), ``spx_compact`` (32); views 85
+       of 85 each, both planted view faults caught; every DEF equal to the record runs' layouts
 
 Release 1.4 closes the specification, the reference model, the RTL, the testbench, the four layouts
 and their full sign-off from one clean release run, the power recovery and its goals, the kit update
