@@ -109,7 +109,9 @@ SYNTH_ENV := SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(BUILD)/1_synth.v SYNTH_REPORTS=$
 	SYNTH_PARAMETERS="$(DESIGN_PARAMETERS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SPX_CORE_PERIOD=$(SYNTH_PERIOD)
 
-FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
+# The routed layout that the final stage fills: the compact grade's passes a clock trunk ECO first.
+ROUTED_STAGE := $(if $(filter compact,$(GRADE)),5_clock_eco,5_route)
+FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_ROUTED_STAGE=$(ROUTED_STAGE) FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BLOCK_DIR=$(FLOW_BLOCK_DIR) \
 	FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FUNC_SDC) FLOW_NETLIST=$(BUILD)/1_synth.v \
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SPX_CORE_PERIOD=$(CORE_PERIOD) $(FLOW_GRADE_ENV)
 
@@ -168,9 +170,15 @@ $(BUILD)/5_route.odb: $(call hash,$(BUILD)/4_cts.odb $(FUNC_SDC) $(FLOW_TCL) flo
 	@cat $(BUILD)/reports/5_1_grt.summary.rpt
 	@$(call pnr_congestion,$(BUILD)/logs/5_route.log)
 
+# Clock trunk ECO on the routed layout, for the compact grade alone
+$(BUILD)/5_clock_eco.odb: $(call hash,$(BUILD)/5_route.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/clock_eco.tcl)
+	@echo "flow: clock trunk ECO on $(PLACE_THREADS) threads"
+	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/5_clock_eco.log,flow/scripts/clock_eco.tcl) > /dev/null 2>&1,$(BUILD)/logs/5_clock_eco.log)
+	@grep "^flow: clock eco: [^t]" $(BUILD)/logs/5_clock_eco.log
+
 # Fillers, final database and netlist, and a picture of the routed design
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.png
-$(BUILD)/6_final.odb: $(call hash,$(BUILD)/5_route.odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/final.tcl)
+$(BUILD)/6_final.odb: $(call hash,$(BUILD)/$(ROUTED_STAGE).odb $(FUNC_SDC) $(FLOW_TCL) flow/scripts/final.tcl)
 	@echo "flow: final database on $(PLACE_THREADS) threads"
 	@$(call run_logged,$(FLOW_ENV) $(call pnr_command,$(PLACE_THREADS),$(BUILD)/logs/6_final.log,flow/scripts/final.tcl) > /dev/null 2>&1,$(BUILD)/logs/6_final.log)
 	@grep -E "^flow: (Design area|.*violations)|ANT-000|DRT-0199" $(BUILD)/logs/6_final.log || true

@@ -5,7 +5,7 @@ source $env(FLOW_LIB_DIR)/common.tcl
 source $env(FLOW_LIB_DIR)/scan.tcl
 source $block_dir/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage $env(FLOW_ROUTED_STAGE)
 set reports [file join $env(FLOW_BUILD) reports]
 
 # Fill the rows

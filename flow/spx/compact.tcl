@@ -53,3 +53,19 @@ set clock_trunk_depth 2
 # data registers of one memory had arrived 0.21 ns after the mean at sign-off.
 set clock_gate_limit 0.12
 set clock_gate_radius 150.0
+
+# On the routed layout the trunk is edited by the clock ECO stage. The level-1 cell drove three branches
+# of 0.3 to 0.9 mm with a slew of 0.39 ns at the slow corner; each second-level cell more than 400 um from
+# it now moves beside it and takes its cell. The trunk cells below are then sized for the lowest register
+# mean plus the spread beyond 0.20 ns. The aim is below the 0.30 ns target because the flow's extraction
+# puts the west half of the tree 0.03 to 0.05 ns later against the east half than the sign-off's does.
+# Aims of 0.20 to 0.24 ns and weights of 1 to 5 gave the same cells.
+set clock_eco_split_distance 400.0
+set clock_eco_spread 0.20
+set clock_eco_spread_weight 1.0
+set clock_eco_cells {
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_4
+  sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
