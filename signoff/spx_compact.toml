@@ -105,11 +105,10 @@ reason = "The derivative has its own, smaller outline, so its pins stand at new 
 figure = "port_skew_ns"
 max = 0.20
 
-# Insertion and skew of the core clock at ss, held since the trunk was straightened. The skew meets its
-# 0.30 ns target; the insertion is held at the figure reached, above its 2.50 ns target.
+# Insertion and skew of the core clock at ss, held at the derivative's own targets
 [[goal]]
 figure = "clock_latency_ns"
-max = 2.611
+max = 2.50
 
 [[goal]]
 figure = "clock_skew_ns"
