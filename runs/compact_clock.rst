@@ -6,11 +6,13 @@ skew of 0.342 ns at ss. Release 1.4 had listed 2.541 ns and 0.314 ns against the
 targets of 2.50 and 0.30 ns. The RTL change of that release adds two ``reg_clk`` flops and a few gates
 only, but the compact layout was built again from its new netlist, and the tree builder made a
 different tree on the new placement. This record finds where that tree lost its time and spread, and
-gives the two flow steps that recover part of it. Sign-off figures come from the record run of the
-compact layout at 8eb7333 (flow of 3a73438, ``make compact-signoff-verdict SIGNOFF_DEFS=--record``,
-figures in runs/signoff.csv). Tree figures come from the flow's own slow-corner extraction of each
-routed layout, read by an analysis session outside the repository, and are a little later than the
-sign-off's.
+gives the flow steps that recover it: the straightened trunk and moved gates of release 1.6 (flow of
+3a73438, record run of 8eb7333), and the routed trunk ECO of release 1.7 (flow of 9fce958, record run
+of fb82142), which meets both targets. Sign-off figures come from those record runs
+(``make compact-signoff-verdict SIGNOFF_DEFS=--record``, figures in runs/signoff.csv). Tree figures
+come from the flow's own slow-corner extraction of each routed layout, read by an analysis session
+outside the repository or logged by the clock ECO stage, and are later than the sign-off's (see
+`Flow and sign-off extraction`_).
 
 Where the time went
 -------------------
@@ -54,8 +56,8 @@ of six registers that the builder hung at the leaf level without allowing for th
 0.40 ns, so they arrived 0.209 ns after the mean. The earliest registers were those of the delay
 buffer, 0.133 ns before it.
 
-Fix
----
+First fix: straightened trunk
+-----------------------------
 
 Two steps, each set only by the compact grade's settings (3a73438):
 
@@ -70,19 +72,91 @@ Two steps, each set only by the compact grade's settings (3a73438):
   time that the gate needs. Seven gates moved on this layout, all of them read data gates of three
   memories.
 
-Both goals now stand in the compact sign-off configuration (0579437): insertion at most 2.611 ns, the
-figure reached, and skew at most 0.30 ns, the target. Run on the layout of 15f2dcb with
-``--only clocks,goals``, both fail as they should::
+The compact sign-off configuration then held both as goals (0579437): insertion at most 2.611 ns, the
+figure reached, and skew at most 0.30 ns, the target.
 
-   fail clock_latency_ns: 2.6427 (at most 2.611)
+Second fix: branches split and trunk sized on the routed layout
+---------------------------------------------------------------
+
+The straightened tree of 8eb7333 still lost its time between the level-1 cell and the third level. The
+level-1 cell, a clkinv_16 at (1,317, 706) um, drove three branches: a clkinv_16 252 um west, and two
+clkinv_4 cells that the straightening had placed beside their loads, 871 and 818 um away to the
+south-east and east. Its net carried 400 fF, with a slew of 0.39 ns at ss, and the two clkinv_4 cells
+drove only the 2 um stubs to their level-3 cells. The level-3 outputs switched at 1.215 to 1.285 ns
+(flow extraction at ss); after the edits below, at 1.023 to 1.185 ns.
+
+A new flow stage for the compact grade, ``5_clock_eco`` (flow/scripts/clock_eco.tcl, settings in the
+compact grade's file, 9fce958), edits the routed layout before the final stage, legalises only the
+changed cells and routes only their nets again:
+
+#. Each second-level cell with one load more than 400 um from the level-1 cell moves beside it and
+   takes its cell: the two clkinv_4 cells became clkinv_16 cells beside the level-1 cell, each driving
+   its own long branch. The level-1 net fell to 168 fF and 0.18 ns of slew.
+#. The remaining second-level cell and the four third-level cells are sized, two passes over the
+   cells of their own polarity, for the lowest cost: register mean plus what the register spread
+   exceeds 0.20 ns. The west second-level cell became an inv_6 and the west third-level cell an inv_16;
+   the other three kept their clkinv_16.
+#. The register tree then arrived 0.097 ns after the core tree, against the clock stage's rule that it
+   never arrives later. The last delay buffer at the ``reg_clk`` root (a clkbuf_4 driving the root
+   inverter's wire) took the buffer cell that leaves the register tree latest without passing the core
+   tree: a clkbuf_16.
+
+.. list-table:: Stage log of the clock ECO, flow extraction at ss (ns)
+   :header-rows: 1
+
+   * - Step
+     - ``core_clk`` mean
+     - Spread
+     - ``reg_clk`` mean
+   * - Routed layout (5_route)
+     - 2.663
+     - 0.295
+     - 2.616
+   * - Branches split
+     - 2.520
+     - 0.360
+     - 2.616
+   * - Trunk sized
+     - 2.519
+     - 0.239
+     - 2.616
+   * - Register delay buffer sized
+     - 2.519
+     - 0.239
+     - 2.496
+
+The stage routes 3, 5 and 2 nets in its three passes; the router ends each with no violation and the
+antenna check finds none. The final stage, the GDS, the picture and the flow's timing then run on
+5_clock_eco as they do on 5_route for the other grades, whose layouts are byte-equal to before.
+
+With the insertion now under its target, the insertion goal stands at the target, 2.50 ns, beside the
+skew goal of 0.30 ns (fb82142). On the layout of 15f2dcb, built again by its own commit, ``--only
+clocks,goals`` fails both as it should::
+
+   fail clock_latency_ns: 2.6427 (at most 2.5)
    fail clock_skew_ns: 0.34157 (at most 0.3)
+
+Flow and sign-off extraction
+----------------------------
+
+The flow's own extraction and the sign-off's do not place the two halves of the tree alike. On the
+layout of this record the flow puts the west half (the two third-level subtrees below the inv_6,
+2,283 registers) 0.107 ns before the east half (2,732 registers); the sign-off puts it 0.135 ns before.
+The sign-off's skew is therefore wider than the flow's spread on this tree: 0.299 against 0.258 ns on
+the final layout. On the straightened tree of 8eb7333 the two agreed (0.298 against 0.295 ns), because
+the spread's ends then lay within one half. The cost's aim of 0.20 ns is below the 0.30 ns target for
+this reason. Aims of 0.20, 0.22 and 0.24 ns and weights of 1 to 5 on the excess gave the same cells and
+byte-equal DEFs.
 
 Trials that were dropped
 ------------------------
 
-Each was judged on the placement of 15f2dcb by the register mean and spread at ss on placement
-estimates after the tree (stock tree: 2.551 and 0.091 ns), and the last three also by the sign-off's
-clocks check on a routed layout.
+The first five were judged on the placement of 15f2dcb by the register mean and spread at ss on
+placement estimates after the tree (stock tree: 2.551 and 0.091 ns), and the fourth and fifth also by
+the sign-off's clocks check on a routed layout. The next five were judged on the routed layout of
+8eb7333, edited, routed again and extracted by the flow at ss (mean and spread of the registers; that
+layout: 2.663 and 0.295 ns). The last three were whole runs of the clock ECO stage, in earlier forms or
+with a size set by hand, judged by the sign-off's slack and clocks checks.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +176,23 @@ clocks check on a routed layout.
    * - Gate moves judged by trial on estimates
      - On global-route estimates a newly joined pin has no route (sign-off 2.620 and 0.317 ns); on
        placement estimates no gate was more than 0.12 ns from the mean, so none moved
+   * - Second-level cells beside the level-1 cell as clkinv_16, nothing sized
+     - Mean 2.531 ns, spread 0.349 ns: the west half 0.2 ns earlier, the east half 0.07 ns
+   * - Second-level cells as clkinv_16 halfway or a quarter of the way along their branches
+     - Mean 2.604 and 2.597 ns, spread 0.295 ns: the level-1 net carried 335 and 289 fF again
+   * - Beside the level-1 cell, with the west second-level cell as a clkinv_8
+     - Mean 2.560 ns, spread 0.294 ns
+   * - Beside the level-1 cell, with the west third-level cell as a clkinv_8, inv_12, inv_8 or inv_16
+     - Mean 2.545, 2.548, 2.562 and 2.545 ns; spread 0.290, 0.298, 0.438 and 0.268 ns
+   * - The last ``reg_clk`` delay buffer taken out, or sized to a clkbuf_8
+     - Register tree 0.146 ns before the core tree when taken out, 0.020 ns as a clkbuf_8
+   * - Stage sizing the third level alone, for the earliest mean within a 0.28 ns spread
+     - Sign-off 2.475 ns and skew 0.336 ns: the flow's spread was 0.275 ns
+   * - Stage taking, where no size met the aim, the size with the smallest spread
+     - The west second-level cell became an inv_4: sign-off 2.549 ns and skew 0.279 ns
+   * - The stage as committed, with the third-level cell of the larger west subtree then set by hand to
+       an inv_16, inv_12, clkinv_8 or inv_8, to delay the skew's early end
+     - Sign-off 2.500, 2.525, 2.519 and 2.578 ns; skew 0.313, 0.403, 0.393 and 0.588 ns
 
 Before and after
 ----------------
@@ -112,59 +203,74 @@ Before and after
    * - Figure
      - 15f2dcb (record run)
      - 8eb7333 (record run)
+     - fb82142 (record run)
    * - ``core_clk`` insertion at ss
      - 2.643 ns
      - 2.611 ns
+     - 2.465 ns
    * - Skew / port skew at ss
      - 0.342 / 0.132 ns
      - 0.298 / 0.118 ns
+     - 0.299 / 0.134 ns
    * - Clock slew at the registers, tt (limit 150 ps)
      - 139.8 ps
+     - 147.1 ps
      - 147.1 ps
    * - ``reg_clk`` mean arrival at ss
      - 2.509 ns
      - 2.515 ns
+     - 2.403 ns
    * - Setup at ss, func / shift
      - +0.107 / +21.28 ns
      - +0.271 / +21.24 ns
+     - +0.271 / +21.19 ns
    * - Setup at tt / ff
      - +3.943 / +4.695 ns
      - +3.945 / +4.638 ns
+     - +3.914 / +4.600 ns
    * - Hold at ss / tt / ff
      - +0.475 / +0.198 / +0.103 ns
      - +0.420 / +0.172 / +0.087 ns
+     - +0.416 / +0.182 / +0.095 ns
    * - Workload power (clock)
      - 81.90 mW (5.61)
      - 81.88 mW (5.64)
+     - 81.95 mW (5.70)
    * - Utilisation
      - 60.65%
      - 60.61%
+     - 60.62%
    * - Static IR drop
      - 0.325%
      - 0.326%
+     - 0.327%
    * - Models against flat timing
      - +8.9 / -8.1 ps
      - +11.1 / -6.3 ps
+     - +10.4 / -6.2 ps
    * - ``core_rst_n`` to ready at ss
      - 5.97 ns
      - 5.93 ns
+     - 5.93 ns
 
-``SIGNOFF PASS spx_compact`` (31 passed), and ``make compact-checks``, ``make views-compact`` (85 of 85),
-``make scan-enable-compact`` and ``make compact-reset-hold-off`` passed on the new layout. The frozen and
-fast layouts were built again by the new scripts, which leave them untouched, and their DEFs are
-byte-equal to those of 15f2dcb; the ECO layout's input did not change. The release run of 5732ee6 then
-rebuilt all four layouts from a clean checkout with the same DEFs and passed every level
-(``spx_compact``: 32 passed, goals and record included).
+``SIGNOFF PASS spx_compact`` (31 passed) on each new layout, and ``make compact-checks``, ``make
+views-compact`` (85 of 85), ``make scan-enable-compact`` and ``make compact-reset-hold-off`` passed on
+each. The frozen and fast layouts were built again by the new scripts of each round, which leave them
+untouched, and their DEFs are byte-equal to those of 15f2dcb; the ECO layout's input did not change. The
+release run of 5732ee6 rebuilt all four layouts of release 1.6 from a clean checkout with the same DEFs
+and passed every level (``spx_compact``: 32 passed, goals and record included).
 
 Misses
 ------
 
-The skew meets its 0.30 ns target. The insertion, 2.611 ns, is 0.032 ns better than release 1.5 but
-still 0.070 ns over release 1.4's 2.541 ns and 0.111 ns over the 2.50 ns target. What remains is in the
-trunk: the level-3 cells still reach the large gates 0.05 to 0.09 ns later than in release 1.4,
-because the level-1 cell now drives three second-level branches 0.3, 0.9 and 0.8 mm away (slew
-0.39 ns at its output), where release 1.4's tree had its second level within 0.44 mm of its level-1 cell.
-Sizing the trunk for the mean gained 0.035 ns more but cost the skew target and left the register
-tree a buffer early, and no option of the builder moved the first branches. The clock slew at the
-registers rose to 147.1 ps against the 150 ps limit, on a leaf that the early-leaf step delays with a
-clkbuf_8 190 um from its registers.
+Both targets are met: insertion 2.465 ns (2.50) and skew 0.299 ns (0.30). The skew's margin is 1 ps. Its
+late end is the read-data registers of ``u_fft.u_fft_ram1_1`` behind a clock gate of six registers in the
+east half, 0.151 ns after the mean; its early end is ``u_fft.collect_data`` in the west half, 0.148 ns
+before it. The flow's extraction puts that pair 0.196 ns apart, against the sign-off's 0.299 ns, so no
+cost on the flow's figures moves them, and the hand sizes tried for the larger west subtree's
+third-level cell widened the skew (see the trials). The clock slew at the registers stays 147.1 ps
+against the 150 ps limit, on a leaf that the early-leaf step delays with a clkbuf_8 190 um from its
+registers. The flow's own timing of the final layout at ss reads -0.015 ns on
+``u_lms.step_im[5][0]`` to ``u_lms.coef_im[5][10]`` (+0.011 ns before the stage), where the sign-off
+measures no path under +0.271 ns; the flow's figure is not a sign-off figure and nothing reads it, but
+it is listed here.

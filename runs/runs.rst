@@ -336,6 +336,38 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 46 / 46 / 165 / 1,236
      - 0
      - 45.55 / 45.59 / 46.03 / 60.61%
+   * - `Compact clock tree`_: routed trunk edits on the layout of 8eb7333 (second-level cells moved and
+       sized, third-level cells sized, register delay buffer removed or sized), each routed again and
+       extracted by the flow; none taken alone
+     - 8eb7333, analysis session outside the repository
+     - detailed route of the changed nets
+     - see record
+     -
+     -
+     - 1,236
+     - 0
+     -
+   * - `Compact clock tree`_: clock ECO stage in earlier forms (third level alone; smallest spread
+       first) and with the west third-level cell sized by hand; sign-off slack and clocks checks
+     - 9fce958 with those edits, not committed
+     - GDS, sign-off slack and clocks
+     - +0.103 to +0.271
+     - 0
+     - +0.057 to +0.108 (ff)
+     - 1,236
+     - 0
+     -
+   * - `Compact clock tree`_: branches split and trunk sized on the routed layout; record run of the
+       compact layout, then ``make compact-checks``, ``views-compact``, ``scan-enable-compact`` and
+       ``compact-reset-hold-off``
+     - fb82142 (flow of 9fce958)
+     - GDS, full sign-off of ``spx_compact``, views
+     - +0.271
+     - 0
+     - +0.095 (ff)
+     - 1,236
+     - 0
+     - 60.62%
 
 Releases
 --------

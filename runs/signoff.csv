@@ -65,17 +65,17 @@ spx_compact,bench_cycles_per_spectrum,4096
 spx_compact,bench_lms_update_cycles,2
 spx_compact,bench_residual_latency_max_cycles,6
 spx_compact,bench_residual_latency_min_cycles,6
-spx_compact,cell_area_um2,415493
+spx_compact,cell_area_um2,415790
 spx_compact,core_area_um2,3.3995e+06
 spx_compact,die_area_um2,3.48322e+06
 spx_compact,excepted_endpoints,18
 spx_compact,exceptions,6
-spx_compact,hold_slack_ns,0.086565
+spx_compact,hold_slack_ns,0.095056
 spx_compact,max_delays_ns,12.82
 spx_compact,period_ns,12.82
-spx_compact,power_mw,81.8791
+spx_compact,power_mw,81.9535
 spx_compact,residual_latency_spread,0
-spx_compact,setup_slack_ns,0.270731
+spx_compact,setup_slack_ns,0.270984
 spx_compact,synth_cells,37769
 spx_compact,timed_endpoints,25339
-spx_compact,wire_length_um,2.3653e+06
+spx_compact,wire_length_um,2.36621e+06
