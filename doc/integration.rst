@@ -354,7 +354,7 @@ The constraints bound each reset net to 12.82 ns from its port to the first sync
 asynchronous clear of a synchronizer on ``reg_clk``. Sign-off timing does not follow clear arcs, so
 ``make reset-hold-off`` (and ``eco-``, ``fast-``, ``compact-reset-hold-off``) reports this path at ss.
 The ready outputs fall at most 7.47 ns after ``core_rst_n`` falls at ss in the ECO layout (frozen
-7.24 ns, fast 6.93 ns, compact 5.93 ns, layouts of release 1.6). Add your own output budget
+7.24 ns, fast 6.93 ns, compact 5.93 ns, layouts of release 1.7). Add your own output budget
 of the ready ports (10.3 ns in the block's constraints). A reset that falls later than the sum before
 a ``reg_clk`` edge has no defined outcome for a handshake at that edge, because the master and the
 block may then see different ready levels.
@@ -439,7 +439,7 @@ ss_100C_1v60 with max RC and hold at ff_n40C_1v95 with min RC. Every delay carri
 uncertainty of 0.38 ns for setup and 0.05 ns for hold. The measurement covers every SE and TE pin and
 fails unless it reaches exactly as many as the netlist holds.
 
-.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable`` on the layouts of release 1.6)
+.. list-table:: Extreme arrivals of ``scan_en`` (``make scan-enable`` on the layouts of release 1.7)
    :header-rows: 1
 
    * - Layout
@@ -469,9 +469,9 @@ fails unless it reaches exactly as many as the netlist holds.
    * - Compact
      - 5,513 / 79
      - 4.689 ns at ``u_power.power_new[20]$_DFFE_PP_/SCE``
-     - 2.481 ns, 0.465 ns
+     - 2.270 ns, 0.465 ns
      - 0.409 ns at ``u_fft.operand_a_5[4]$_DFF_P_/SCE``
-     - 0.959 ns, -0.050 ns
+     - 0.910 ns, -0.050 ns
 
 At each pin, ``scan_en`` must settle (late arrival + setup + uncertainty - early clock arrival) before a
 clock edge at ss, and must not change until (late clock arrival + hold + uncertainty - early arrival)
@@ -503,10 +503,10 @@ it, a clock gate sets the settling time on the frozen, ECO and fast layouts.
      - 0.945 ns
      - 44.18 ns
    * - Compact
-     - 3.071 ns (``u_fir.product[7][18]$_DFF_P_/SCE``)
-     - 0.551 ns (``u_fft.operand_a_4[4]$_DFF_P_/SCE``)
-     - 1.341 ns
-     - 45.59 ns
+     - 3.283 ns (``u_fir.product[7][18]$_DFF_P_/SCE``)
+     - 0.501 ns (``u_fft.operand_a_4[4]$_DFF_P_/SCE``)
+     - 1.206 ns
+     - 46.22 ns
 
 Note that the hold side is wider at ss than at ff. Every delay is more than twice as long at ss, and so is
 the time by which the clock arrives after the earliest ``scan_en``. The last column therefore counts the
@@ -705,11 +705,11 @@ positions is written by ``make views`` (``build/spx-compact/views_out/spx.pins.c
 
 **Clocks and budgets.** As for the 78 MHz grade: ``core_clk`` at 12.82 ns, ``reg_clk`` at 25.64 ns divided
 by two from the same source, shift at 50 ns, and the port budgets counted from the mean clock arrival at
-the registers. The mean arrival at ss is 2.61 ns for ``core_clk`` and 2.51 ns for ``reg_clk`` (2.66 and
-2.67 ns on the ECO layout), with 0.30 ns of skew and 0.12 ns of port skew.
+the registers. The mean arrival at ss is 2.46 ns for ``core_clk`` and 2.40 ns for ``reg_clk`` (2.66 and
+2.67 ns on the ECO layout), with 0.30 ns of skew and 0.13 ns of port skew.
 
-**Power and IR.** On the sign-off workload at tt the block draws 81.9 mW, glitch power not counted, of
-which 5.6 mW is the clock network and 46.9 mW the macros (the sign-off's allowance of 6 mW each and their
+**Power and IR.** On the sign-off workload at tt the block draws 81.95 mW, glitch power not
+counted, of which 5.7 mW is the clock network and 46.9 mW the macros (the sign-off's allowance of 6 mW each and their
 Liberty views). The static drop with 6 mW per macro is 0.33% of the supply (0.31% on the ECO layout).
 Feed the grid at the ends of its met5 straps on the west and east core edges: 47 straps of ``vccd1`` and
 48 of ``vssd1``, 1.6 um wide, each net every 27.2 um (``vccd1`` from y = 38.08 um, ``vssd1`` from
@@ -718,8 +718,7 @@ y = 24.48 um), fed at x = 10.62 and 2,629.78 um. ``signoff/compact_power.toml`` 
 **Scan.** Eight chains as in the other layouts, ``make scan-sim-compact`` shifts through every chain of
 the compact netlist, and the scan enable window is given in section Scan enable timing.
 
-**What the SoC must assume.** The same as for the ECO layout, with the compact die and pin positions, and
-with the layout's open item: its insertion misses the derivative's own target of 2.50 ns by 0.11 ns,
-while its skew, 0.298 ns, meets the target of 0.30 ns and its power, 81.9 mW, the target of 82.0 mW (run
-record *Compact clock tree*).
+**What the SoC must assume.** The same as for the ECO layout, with the compact die and pin positions. The
+layout meets the derivative's own targets: insertion 2.465 ns (2.50 ns), skew 0.299 ns (0.30 ns, a
+margin of 1 ps) and power 81.95 mW (82.0 mW) (run record *Compact clock tree*).
 

@@ -854,7 +854,10 @@ the core tree, early leaves delayed). After the tree, the two trunk levels below
 their loads' bounding boxes and the root is sized for the earliest mean arrival, because the builder
 can place the first branch far from the clock pins and send half the trunk back past them. On global
 routes, a clock gate that drives its registers directly and whose registers arrive more than 0.12 ns
-from the mean is moved to another net of the tree ahead of every gate. Setup repair changes failing
+from the mean is moved to another net of the tree ahead of every gate. On the routed layout, a clock
+ECO stage gives each second-level trunk branch longer than 400 um a driver of its own beside the
+level-1 cell, sizes the trunk below it for the lowest mean within the spread, and trims the register
+tree's last delay buffer so that the register tree stays no later than the core tree. Setup repair changes failing
 paths alone and keeps a smaller reserve than the 78 MHz grade's 0.30 ns, which was for the kit update
 that this layout already carries. The run records *Compact derivative* and *Compact clock tree* give
 each decided run and the final figures.

@@ -258,7 +258,9 @@ views-compact`` (85 of 85), ``make scan-enable-compact`` and ``make compact-rese
 each. The frozen and fast layouts were built again by the new scripts of each round, which leave them
 untouched, and their DEFs are byte-equal to those of 15f2dcb; the ECO layout's input did not change. The
 release run of 5732ee6 rebuilt all four layouts of release 1.6 from a clean checkout with the same DEFs
-and passed every level (``spx_compact``: 32 passed, goals and record included).
+and passed every level (``spx_compact``: 32 passed, goals and record included). The release run of
+1a9ab7c did the same for release 1.7, with every DEF equal to the record runs' layouts of fb82142 and
+15f2dcb.
 
 Misses
 ------

@@ -368,11 +368,20 @@ adjusted capacity, all still with free tracks). Area is cell, tap and macro area
      - 1,236
      - 0
      - 60.62%
+   * - Release 1.7 run of all four layouts from a clean checkout, ``--release``, then ``make views``
+     - 1a9ab7c
+     - GDS, full sign-off of ``spx-base``, ``spx-eco``, ``spx-fast`` and ``spx_compact``, views
+     - +1.329 / +1.168 / +0.165 / +0.271
+     - 0
+     - +0.121 / +0.138 / +0.033 / +0.095 (ff)
+     - 46 / 46 / 165 / 1,236
+     - 0
+     - 45.55 / 45.59 / 46.03 / 60.62%
 
 Releases
 --------
 
-Releases 1.0 to 1.4 and 1.6 were each signed off by one release run: ``make signoff SIGNOFF_DEFS=--release``
+Releases 1.0 to 1.4, 1.6 and 1.7 were each signed off by one release run: ``make signoff SIGNOFF_DEFS=--release``
 from a clean checkout of the release commit with the specification's limits beside it, an empty build folder and
 an empty HOME, which rebuilds every layout from the RTL and passes only under the release bars (limits
 compared, figures within 2% of the record, every fault planted, those marked for release included),
@@ -381,7 +390,8 @@ the power report asked for; releases 1.2 to 1.4 change no RTL. A later RTL chang
 a report, a review or a failing test, written in its commit. Release 1.5 changes the RTL at 962bd46,
 because a core-side transfer was accepted and lost during a core reset (the ``reset_window`` run fails
 on the earlier RTL), and was signed off by the record runs of its four layouts at 15f2dcb only.
-Release 1.6 keeps those frozen, ECO and fast layouts byte for byte and rebuilds the compact layout.
+Releases 1.6 and 1.7 keep those frozen, ECO and fast layouts byte for byte and rebuild the compact
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +450,14 @@ Release 1.6 keeps those frozen, ECO and fast layouts byte for byte and rebuilds 
        2.643 to 2.611 ns and skew 0.342 to 0.298 ns at ss, both held as goals; the other three layouts
        as in release 1.5 (`Compact clock tree`_)
      - 130 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32), ``spx_compact`` (32); views 85
+       of 85 each, both planted view faults caught; every DEF equal to the record runs' layouts
+   * - 1.7
+     - 1a9ab7c
+     - The compact layout's trunk split and sized by a clock ECO stage on its routed layout: insertion
+       2.611 to 2.465 ns and skew 0.298 to 0.299 ns at ss, both within the derivative's targets of 2.50
+       and 0.30 ns, which are held as goals; the other three layouts as in release 1.5 (`Compact clock
+       tree`_)
+     - 126 minutes; ``spx-base`` (31), ``spx-eco`` (32), ``spx-fast`` (32), ``spx_compact`` (32); views 85
        of 85 each, both planted view faults caught; every DEF equal to the record runs' layouts
 
 Release 1.4 closes the specification, the reference model, the RTL, the testbench, the four layouts
